@@ -1,0 +1,23 @@
+// =============================================================================
+// cxs_ram_wait.sv : wait-list memory wrapper, 256 x 32
+// =============================================================================
+
+module cxs_ram_wait (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [31:0] wd_in,
+  output logic [31:0] rd_out
+);
+
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (ce_in),
+    .we_in   (we_in),
+    .addr_in (addr_in),
+    .wd_in   (wd_in),
+    .rd_out  (rd_out)
+  );
+
+endmodule
