@@ -85,6 +85,7 @@ class Case:
         self.events = []
         self.chunk_flags = {}
         self.next_chunk = 0
+        self.last_comp = None
 
     # ------------------------------------------------------------ raw events
     def add(self, kind, sub=0, data=0, keep=0, last=0, after=None, delay=0,
@@ -159,9 +160,15 @@ class Case:
     # ------------------------------------------------------------ completions
     def comp(self, port, slot, gen, coll, count, after=None, delay=0, sync=0,
              reserved=0):
+        # The block merges a pair taken in one cycle as port 0 then port 1,
+        # so a pair for one slot in the other order is kept apart.
+        previous = self.last_comp
+        if previous == (len(self.events) - 1, 1, slot) and port == 0:
+            sync = 1
         word = ref.completion_word(slot, gen, coll, count, reserved)
         index = self.add(EV_COMP, sub=port | (sync << 1), data=word,
                          after=after, delay=delay)
+        self.last_comp = (index, port, slot)
         self.model.completion(word, index)
         return index
 
@@ -667,10 +674,9 @@ def run_reset():
 
     # core reset while the lanes hold commands
     case.lane_mode(LANE_STOPPED)
-    traffic(64, 6, 16)
+    traffic(64, 6, 30)
     anchor = background(200)
-    case.idle(60, after=anchor)
-    case.core_reset(hold=4, traffic=1)
+    case.core_reset(hold=4, after=anchor, traffic=1)
     case.lane_mode(LANE_READY)
     first_access(61)
     case.drain()
@@ -946,14 +952,14 @@ def run_random(name, seed, lane, percent, desc_gap, comp_gap):
                 items.append((coll, slot, arm, chunks))
             if waiting_on[coll] is not None:
                 pending_comps.append(waiting_on[coll])
-            waiting_on[coll] = (slot, gen, coll, expected) if step < steps else None
+            waiting_on[coll] = [slot, gen, coll, expected, None] if step < steps else None
 
         # reused slots wait for the last completion of their previous use
         stream = []
         for coll, slot, arm, chunks in items:
-            stream.append((slot, [arm] + chunks))
+            stream.append((coll, slot, [arm] + chunks))
         rng.shuffle(stream)
-        for slot, words in stream:
+        for coll, slot, words in stream:
             after = slot_free_after.get(slot)
             position = 0
             while position < len(words):
@@ -969,11 +975,15 @@ def run_random(name, seed, lane, percent, desc_gap, comp_gap):
                     after = None
                 else:
                     beat = case.beat(first, second, last=last)
+                if waiting_on[coll][4] is None:
+                    waiting_on[coll][4] = beat
             if rng.random() < 0.05:
                 case.beat(ref.TYPE_EMPTY, None, last=1)
 
         # completions of the uses that the chunks above wait on
-        for slot, gen, coll, expected in pending_comps:
+        # a use's completions go out only once its arm is in, so that they
+        # never run two uses ahead of the scoreboard
+        for slot, gen, coll, expected, arm_beat in pending_comps:
             parts = []
             left = expected
             while left > 0:
@@ -982,8 +992,9 @@ def run_random(name, seed, lane, percent, desc_gap, comp_gap):
                 left -= part
             if rng.random() < 0.2:
                 parts.insert(rng.randrange(len(parts)), 0)
-            index = None
-            for part in parts:
+            index = case.comp(rng.randrange(2), slot, gen, coll, parts[0],
+                              after=arm_beat, delay=16)
+            for part in parts[1:]:
                 index = case.comp(rng.randrange(2), slot, gen, coll, part,
                                   delay=rng.choice((0, 0, 0, 1, 3)))
             slot_free_after[slot] = index

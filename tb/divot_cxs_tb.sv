@@ -835,10 +835,12 @@ module divot_cxs_tb;
   task automatic core_reset(int index);
     int hold;
     hold = param_of(index);
+    while (!rst_n || core_edges < READY_EDGE)
+      @(monitor_done);
     @(posedge clk);
     #0.1;
     if ((sub_of(index) & 1) != 0 && !(s_desc_tvalid && comp0_valid && comp1_valid))
-      fail("core reset found an input port without traffic");
+      fail($sformatf("core reset found an input port without traffic (%b %b %b) %0d %0d", s_desc_tvalid, comp0_valid, comp1_valid, desc_queue.size(), comp_queue.size()));
     rst_n = 1'b0;
     #0.05;
     check_outputs_low("just after the core reset asserted");
@@ -887,6 +889,8 @@ module divot_cxs_tb;
   task automatic ring_reset(int index);
     int hold;
     hold = param_of(index);
+    while (!ring_rst_n || ring_edges < RING_QUIET)
+      @(ring_monitor_done);
     @(posedge ring_clk);
     #0.2;
     ring_rst_n = 1'b0;
@@ -1080,7 +1084,8 @@ module divot_cxs_tb;
         break;
       if (kind_of(index) == EV_WINDOW) begin
         fork
-          window_mark(index);
+          automatic int marker = index;
+          window_mark(marker);
         join_none
         continue;
       end
