@@ -10,7 +10,7 @@ THREADS  := 4
 SECONDS  := 300
 
 MODELS   := messages $(if $(wildcard bank_pipeline.m),bank_pipeline)
-VARIANTS := 1 2 3 4 5 6 7
+VARIANTS := 1 2 3 4 5 6 7 8
 
 # A state with no enabled rule is a deadlock. Each model ends its runs in a
 # final rule that stays enabled.

@@ -27,6 +27,7 @@ const
   V_REARM_AT_DONE   : 5;
   V_NO_VALID_BIT    : 6;
   V_NO_EARLY_COUNT  : 7;
+  V_COMPLETION_AHEAD: 8;
 
 type
   BankId      : 0..BANKS-1;
@@ -334,7 +335,8 @@ end;
 
 ruleset u : UseId do
   rule "receive side sends completion"
-    compSent[u] < expectOf(u) & (u = 0 | armTaken[u - 1])
+    compSent[u] < expectOf(u)
+    & (u = 0 | armTaken[u - 1] | VARIANT = V_COMPLETION_AHEAD)
   ==>
   begin
     compSent[u] := compSent[u] + 1;
