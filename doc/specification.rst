@@ -1,0 +1,641 @@
+..
+   =============================================================================
+   specification.rst : DIVOT-CXS design specification
+   =============================================================================
+
+=============================
+DIVOT-CXS specification
+=============================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+DIVOT-CXS is the collective-aware transmit scheduler of one network port of an
+AI cluster NIC. The host queue engine posts chunk descriptors and step arms,
+the receive pipeline reports chunks completed by the peers, and the block sends
+each chunk of step k to the transmit DMA once its peer has completed step k-1.
+The block is implemented flat in ASAP7 as one level, ``divot_cxs``, with 18
+SRAM macros. Everything seen at its ports and registers is specified in the
+DIVOT-CXS interface document, and the bank pipeline in the descriptor bank
+engine document.
+
+The main figures are given in the following table. Figures marked (est.) are
+estimates that the first synthesis and placement will replace.
+
+==============================  ================================================
+Figure                          Value
+==============================  ================================================
+Core clock ``clk``              0.9 GHz (1.111 ns) at SS, 0.63 V, 100 C
+Ring clock ``ring_clk``         250 MHz (4.0 ns), asynchronous to ``clk``
+Scan shift                      100 MHz on both clocks
+Banks (``BANKS``)               8, allowed 6 to 10
+Capacity                        256 chunks a bank, 2,048 at 8 banks
+Slots                           256 in flight, across up to 32 collectives
+Intake rate                     2 descriptors a cycle
+Release rate                    2 commands a cycle, sustained
+Completion to release           at most 9 cycles without contention
+Macros                          18 (8 + 8 + 2 at 8 banks)
+Standard cells                  about 51,000, of which about 21,000 flip-flops
+                                (est.)
+Core outline                    about 298 x 149 um at 56% (est.)
+==============================  ================================================
+
+Normal operation
+================
+
+Data flow
+---------
+
+Descriptors enter at the north edge, two per beat. The intake decodes them,
+sends each chunk to a bank over one of two descriptor buses that run along the
+north strip, and passes each arm to the scoreboard. Completion words enter at
+the west edge and go to the scoreboard, which keeps the counts of every slot in
+two register files and broadcasts a wakeup when a use is done. Every bank
+applies every wakeup, releases the chunks that it held for that use, and
+offers them to the crossbar. The crossbar grants up to two banks a cycle and
+drives the two command lanes at the east edge. The register ring enters and
+leaves at the south edge.
+
+The units are listed in the following table. Each unit is one module file, and
+macros, clock gates and synchronizers stand behind wrappers.
+
+==================  ==================  ========================================================
+Unit                Module              Contents
+==================  ==================  ========================================================
+Descriptor intake   ``cxs_intake``      input skid register, decode, bank allocation, arm path
+Step scoreboard     ``cxs_scoreboard``  two 128x64 register files, completion and arm queues,
+                                        dispatcher, update loop, wakeup broadcast
+Descriptor bank     ``cxs_bank``        256x128 descriptor memory, 256x32 wait-list memory,
+                                        link-and-walk engine, slot bits
+Release crossbar    ``cxs_crossbar``    two-grant priority round-robin arbiter, one AND-OR bus
+                                        per lane
+Egress formatter    ``cxs_egress``      command formatting, lane registers and skid buffers
+Register ring       ``cxs_ring_node``   ring framing on ``ring_clk``, ring half of the crossing
+                    ``cxs_registers``   registers on ``clk``, core half of the crossing
+==================  ==================  ========================================================
+
+Descriptors, slots and uses
+---------------------------
+
+An arm opens one use of a slot for one step of one collective. It carries the
+expected number of completed chunks and a generation bit that the host toggles
+on every use of the slot. A chunk carries the command fields, a priority and
+the slot and generation of the use that it waits on, or no wait at all for a
+first step. A completion carries a slot, a generation, a collective and a
+count. A use is done once it is armed and its arrived count has reached the
+expected count, and it then gives exactly one wakeup, which names the slot and
+the generation.
+
+No event clears a slot. A later use is told apart from the one before it only
+by its generation, in the scoreboard, in every bank and in every message, so no
+arm can overtake or be overtaken by a chunk or a wakeup. The host rules that
+this relies on are stated in the interface document (section 6). They keep
+every chunk of a use between that use's arm and the slot's next arm in the
+stream, and they let the host arm a slot again only after the banks have seen
+the wakeup of its current use.
+
+Scoreboard
+----------
+
+Slot s is held in register file s[0] at word s[7:1]. A word holds the expected,
+arrived and early counts (16 bits each), the generation, the armed flag and
+the collective. The valid bit of each slot is a flip-flop that reset clears,
+so the register files are never initialized. The rules for completions and
+arms are given in the interface document (section 5.1).
+
+Each register file performs one read-modify-write a cycle. A request reads in
+cycle n, and the add, compare and write happen in cycle n+1. A request to the
+same word in the next cycle takes the new counts from a forwarding path, so the
+loop closes in one cycle. A dispatcher gives each register file at most one
+request a cycle from the two completion queues (4 entries each) and the arm
+queue (2 entries). Two completions for one slot in one cycle are added in one
+update. An arm is never merged with a completion. Each register file gives at
+most one wakeup a cycle, so the broadcast carries at most two, one per
+register file, and it carries nothing else.
+
+The intake passes an arm to the scoreboard only when every chunk ahead of it
+in the stream has entered its bank's entry register. Together with the host
+rule that every chunk of a use precedes the slot's next arm, this keeps a late
+chunk from missing its wakeup while the next use of the slot is armed and
+finished.
+
+Descriptor banks
+----------------
+
+A bank holds 256 chunks in its descriptor memory and keeps six bits per slot in
+flip-flops: the generation of the last wakeup seen, whether any wakeup was
+seen, and for each generation whether a stack exists and whether it has been
+woken and waits for the walker. A chunk that waits on (s, g) is ready if the
+last wakeup seen is (s, g), and otherwise goes on the stack of (s, g). The
+walker takes woken stacks and the ready list in round-robin order and fills a
+two-entry release queue, whose head is offered to the crossbar. The engine is
+specified in the descriptor bank engine document.
+
+Two rules of the bank close races that the plain stack rule leaves open. The
+entry register tests its chunk from its first cycle and keeps a ready result,
+and it keeps watching the wakeup bus while the chunk waits there. A chunk
+that is not ready and finds the stack of its own slot and generation woken but
+not yet taken is held in the entry register until the walker has taken that
+stack, because on that stack it would leave with the earlier use. The wait-list
+memory's deferred write has priority over the next append's read, and that
+append waits, so the one-entry deferred write register never overflows.
+
+Crossbar and egress
+-------------------
+
+Each bank offers at most one chunk a cycle, the head of its release queue. The
+arbiter stands at the middle of the bank field and grants up to two banks a
+cycle, the highest priority first and round-robin among equal priorities, or
+plain round-robin when priority is disabled. The grants select the chunks onto
+two AND-OR buses, one per lane, which run east to the lane registers. Each lane
+has an output register and a two-entry skid buffer. Arbitration counts room
+from registered lane state, and the raw ``m_cmd*_tready`` loads the lane and
+pops the skid buffer, so each lane moves one command a cycle and never sends a
+command twice. The formatter inserts the bank number and the entry.
+
+Register ring
+-------------
+
+The ring node forwards 16-bit words with one ``ring_clk`` cycle of delay and
+answers the requests addressed to it. A write or read crosses into ``clk``
+through a four-phase request and acknowledge handshake, with two-flop
+synchronizers on the request and on the acknowledge and the address and data
+held stable while the request is up. A read returns its data in a later fetch.
+The framing and the outcomes are given in the interface document (section 9).
+
+Wakeup cycle plan
+=================
+
+The bound of 9 cycles from completion port to egress port is met by the cycle
+plan in the following table, with no contention and in the worst phase of the
+descriptor memory. Neither the broadcast of cycle 3 nor the crossbar of cycle 7
+may gain a register.
+
+=====  ===========  ============================================================
+Cycle  Unit         Action
+=====  ===========  ============================================================
+0      West port    completion handshake
+1      Scoreboard   completion register drives the register file read address
+2      Scoreboard   read data, forwarding, add and compare, write back
+3      Scoreboard   wakeup register drives the broadcast to every bank
+4      Bank         wakeup register, slot bits, take, wait-list read address
+5      Bank         stack head drives the descriptor memory address, one cycle
+                    later when an append write holds the port
+6      Bank         descriptor read data into the empty release queue head
+7      Crossbar     arbitration and selection into the lane register
+8      Egress       ``m_cmd*_tvalid`` high, or in cycle 9 after an append write
+=====  ===========  ============================================================
+
+Clocking and modes
+==================
+
+Clocks
+------
+
+``clk`` enters at the middle of the north edge and clocks every register but
+the ring node's. ``ring_clk`` enters on the south edge next to the ring node and
+clocks only the node and its half of the crossing. The two clocks are
+asynchronous.
+
+The only data crossing is the register access handshake. The request, write
+flag, address and write data are launched on ``ring_clk`` and held while the
+request is up, and the read data is launched on ``clk`` and held while the
+acknowledge is up. Only the request and the acknowledge are synchronized. The
+held buses are constrained to a maximum delay of one core period (1.1 ns) so
+that they settle before the synchronized request or acknowledge can be seen.
+The core reset also crosses into ``ring_clk``, as described in the section on
+resets.
+
+Clock gates
+-----------
+
+Eleven clock gates (the kit cell ``ICGx2_ASAP7_75t_L`` behind
+``cxs_clock_gate``) gate the eight bank engines, the intake and the two egress
+lanes. The test pin of every gate is driven by ``scan_en``, so shift runs
+ungated and capture exercises the functional enables.
+
+Modes
+-----
+
+The modes and their settings are given in the following table.
+
+===========  =========  ============  ===========  =============  =========
+Mode         ``clk``    ``ring_clk``  ``scan_en``  ``test_mode``  Timed as
+===========  =========  ============  ===========  =============  =========
+``func``     1.111 ns   4.0 ns        0            0              ``func``
+``shift``    10 ns      10 ns         1            1              ``shift``
+capture      1.111 ns   4.0 ns        0            1              ``func``
+===========  =========  ============  ===========  =============  =========
+
+``test_mode`` = 1 selects the raw reset pins instead of the reset synchronizers,
+so that both resets are controllable from the tester. The ``func`` case
+analysis sets ``test_mode`` to 0 and so leaves the bypass paths untimed. Both
+reset pins must therefore be held inactive (high) during at-speed capture, and
+the tester must not pulse a reset between the launch and capture edges.
+
+Resets
+======
+
+Each clock domain has its own reset input. ``rst_n`` and ``ring_rst_n`` are
+asserted asynchronously and released through a two-flop reset synchronizer in
+their own domain (``cxs_reset_sync``). Every other register uses a synchronous
+active-high reset, so that every functional register can be a scan flop. Only
+control registers are reset. Payload and address registers that are qualified
+by a valid bit are not.
+
+A core reset alone clears the scoreboard valid bits, every bank's slot bits,
+lists and free-entry state, the lane registers, the registers and counters,
+and the core half of the crossing. Every chunk, count and command inside the
+block is lost. The ready outputs and ``m_cmd*_tvalid`` are gated by the
+synchronized reset at their pins and fall as soon as ``rst_n`` falls. The ring
+keeps forwarding words for other nodes. After a core reset the core ignores a
+request that is already high until it has seen it low, so an access is never
+replayed.
+
+The core's reset state reaches ``ring_clk`` through two flops that ``rst_n``
+sets asynchronously, with 0 as data input, followed by two plain ``ring_clk``
+flops. Only the last one is read by ring logic, so no ring register changes
+between clock edges. While it shows the core in reset, the node refuses every
+request for itself, and a request that is pending ends without replay.
+
+A ring reset alone clears the ring node and the ring half of the crossing.
+``ring_out`` is forced idle while the ring reset is asserted, and words
+arriving meanwhile are lost. The core keeps running, and its registers keep
+their values. A write that was pending may or may not have been done.
+
+The port behaviour during each reset and in the first cycles after it is
+given in the interface document (section 8).
+
+Memories
+========
+
+All memories are ASAP7 abstract macros from the installed platform, listed in
+the following table. Their timing views are typical only, so every figure that
+rests on them is an estimate and carries the 10% derate of the sign-off rules.
+
+========================  ===========  =====  =============  ========  ===========
+Macro                     Use          Count  Size (um)      Ports     Pins
+========================  ===========  =====  =============  ========  ===========
+``fakeram_256x128``       descriptors  8      16.72 x 84.00  1RW       west, M4
+``fakeram7_256x32``       wait lists   8      8.36 x 42.00   1RW       west, M4
+``fakeregfile_128x64``    scoreboard   2      8.36 x 33.60   1R1W      west, M4
+========================  ===========  =====  =============  ========  ===========
+
+The read data is valid 218 ps after the clock pin (240 ps with the derate),
+and every input needs 50 ps of setup and 50 ps of hold (est.). A write returns
+the old word on the read port of the single-port macros. The models shipped
+with the platform are wrong or empty for two of these macros, so the project
+writes its own simulation models behind the wrappers.
+
+Floorplan
+=========
+
+Arrangement
+-----------
+
+The data flows from north and west to east, and the floorplan follows it. The
+regions of the first floorplan at 8 banks are given in the following table,
+with x from the west and y from the south edge of a core of 288 x 144 um. The
+figures follow the plan's area estimate and move with the outline that is
+fixed at RTL freeze.
+
+===========  ====================  =====================================================
+Region       Place (um)            Contents
+===========  ====================  =====================================================
+West         x 0 to 25             completion registers and queues, both register files
+                                   with pins facing east, update loop
+Banks        x 25 to 255           four pair tiles of 57.44 um, arbiter at the middle
+North strip  y 126 to 144          intake registers, bank allocation, descriptor buses
+East         x 255 to 288          egress formatter, lane registers, skid buffers
+South-west   x 0 to 25, y 0 to 40  ring node, registers, scan pins
+===========  ====================  =====================================================
+
+In each pair tile the two descriptor memories stand flush with the south edge,
+the left one mirrored, so that their pin edges face a shared channel of 24 um
+that holds both engines. Each wait-list memory stands directly north of its
+descriptor memory, against the same channel. A tile is 16.72 + 24 + 16.72 =
+57.44 um wide, the macro column is 84 + 42 = 126 um high, and the backs of
+neighbouring tiles abut. The slot-state flip-flops have no macro pins and fill
+the space behind the wait-list memories (8.36 x 42 um a bank). They need about
+560 um2 a bank (1,536 flops of 0.36 um2), so the rest of them spills into the
+north strip above the tile.
+
+Pins
+----
+
+The pins are placed by interface as shown in the following table.
+
+======  ========================================================  =====
+Edge    Ports                                                     Pins
+======  ========================================================  =====
+North   ``clk``, ``rst_n``, ``s_desc_*``                          293
+West    ``comp0_*``, ``comp1_*``                                  68
+East    ``m_cmd0_*``, ``m_cmd1_*``                                262
+South   ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``,  54
+        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+======  ========================================================  =====
+
+Channels and layers
+-------------------
+
+Signals route on M1 to M7. The macros obstruct M1 to M4, and M5 and M7 are
+vertical, so east and west runs over the macros use M6 only, and drops into the
+channels use M5 and M7. The broadcast bus runs east from the scoreboard on M6.
+The crossbar's data path is one AND-OR bus per lane that passes every channel,
+so two buses of about 128 bits cross the bank field, not eight. Each pair
+channel carries 684 macro pin connections (267 for each descriptor memory and
+75 for each wait-list memory).
+
+Fit check for other bank counts
+-------------------------------
+
+The arrangement above fits at 8 banks only. A bank count is allowed only when
+its core, at 56% and 2:1, is high enough for the 126 um macro column and an
+18 um north strip, and wide enough for its tiles and the two side regions (58
+um). The check for every allowed count is given in the following table. It
+scales the cell area as 2,117 um2 plus 1,015 um2 a bank (the register count
+of section 10.1), counts 57.44 um for each pair of banks and 28.72 um for an
+odd bank, and is an estimate that is repeated with the synthesized area.
+
+=====  ========  ==========  =========  ===========  ===========  ========
+Banks  Cells     Macros      Core       North strip  Width need   Result
+       (um2)     (um2)       (um)       (um)         (um)
+=====  ========  ==========  =========  ===========  ===========  ========
+6      8,205     11,095      262 x 131  5            230          fails
+7      9,219     12,851      281 x 140  14           259          fails
+8      10,234    14,607      298 x 149  23           288          fits
+9      11,249    16,362      314 x 157  31           317          fails
+10     12,263    18,118      329 x 165  39           345          fails
+=====  ========  ==========  =========  ===========  ===========  ========
+
+With the plan's smaller estimate of 8,700 um2 at 8 banks the result is the
+same. At 6 and 7 banks the strip is 2 and 10 um high, and at 9 and 10 banks the
+width falls short by 13 and 28 um. A count other than 8 therefore needs its own
+arrangement before it can be chosen.
+
+Clock tree and power
+====================
+
+Clock tree
+----------
+
+The tree has its root at the north clock pin and is built on M5 and above for
+the trunk. Insertion delay must stay at or below 350 ps and skew at or below
+80 ps over every flip-flop and every macro clock pin, each macro's internal
+clock latency included. The flops are built to a skew of about 50 ps among
+themselves, and the macro clock pins are scheduled about 30 ps ahead of the
+flops that launch into them (est.), which keeps the span within 80 ps. The
+early macro clock gives the write data and address paths 30 ps toward the 50
+ps macro hold, so they need few hold buffers. It costs 30 ps of setup on those
+paths, which have more than 200 ps of slack (section 10.2), and it gives 30 ps
+to the read data paths.
+
+Power grid
+----------
+
+Standard cells take their supply from M1 and M2 followpins. Straps on M8
+(horizontal) and M9 (vertical) are joined to the followpins by via stacks and
+reach each macro's M4 supply pins by via stacks from M9. The block's supply
+pins are its M9 straps. Static IR drop must stay at or below 3% per rail, which
+is 18.9 mV at 0.63 V. The macro figures for the IR analysis are given in the
+following table (est.). The standard-cell power comes from the activity of
+the testbench's sustained workload run.
+
+========================  =====  ======================  ========
+Macro                     Count  Power at full rate      Total
+========================  =====  ======================  ========
+``fakeram_256x128``       8      5 mW                    40 mW
+``fakeram7_256x32``       8      2 mW                    16 mW
+``fakeregfile_128x64``    2      2 mW                    4 mW
+========================  =====  ======================  ========
+
+The 60 mW of the macros draw about 95 mA at 0.63 V, concentrated along the
+south half of the bank field.
+
+Scan
+====
+
+Full scan uses the kit's SDFH flops, which are swapped in after the floorplan
+and stitched by location after global placement. Chains 0 to 7 hold the
+``clk`` flops, about 2,650 each at the estimated count, and chain 8 holds the
+``ring_clk`` flops, so no chain mixes clocks. The SDFH flop has only a QN
+output, so every stage inverts, and the scan shift simulation predicts each
+chain's output from its length. The non-scan registers are the two reset
+synchronizers and the two asynchronously set flops of the core reset state on
+``ring_clk``. The two plain flops after them are scanned on chain 8.
+
+Sizes and margins
+=================
+
+Area and outline
+----------------
+
+The register lists of the unit designs give about 21,000 flip-flops (est.), as
+shown in the following table. That is more than the plan's 17,000, and the
+difference is carried into the area below.
+
+====================  ==========  =============================================
+Unit                  Flip-flops  Main registers
+====================  ==========  =============================================
+Bank (x 8)            2,350       1,536 slot bits, entry register, ready tail,
+                                  release queue, free queue, walker, scan
+Scoreboard            760         256 valid bits, queues, update stages
+Intake                600         input register and skid register
+Egress                800         three 129-bit places per lane
+Registers and ring    250         counters, control, crossing, framing
+Total                 21,200
+====================  ==========  =============================================
+
+At 0.36 um2 per SDFH flop (1.35 x 0.27 um) the flops take about 7,700 um2, and
+about 30,000 other cells at 0.083 um2 on average take 2,500 um2, so the cells
+need about 10,200 um2 (est.). The macros take 8 x 1,404.5 + 8 x 351.1 + 2 x
+280.9 = 14,607 um2. At 56% the core is (10,200 + 14,607) / 0.56 = 44,300 um2,
+or about 298 x 149 um at 2:1. At 8 banks this leaves 23 um for the north strip
+and 10 um of spare width. The outline is fixed at RTL freeze from the
+synthesized area.
+
+Each pair channel is 24 x 126 um = 3,024 um2. The space behind the two
+wait-list memories adds 702 um2 and the north strip above the tile 1,030 um2,
+which together hold both engines (about 1,300 um2 before the clock tree,
+repair and hold buffers), both banks' slot state (about 1,400 um2 with its
+update logic) and a quarter of the intake. That is about 60% of the area
+around the tile (est.), before hold buffers.
+
+Cycle budget
+------------
+
+At SS the period of 1,111 ps less 33 ps of setup uncertainty, about 70 ps of
+clock-to-output and 35 ps of setup leaves 973 ps. The 5% derate of the data
+path leaves about 925 ps, and the clock OCV on the uncommon part of the tree
+about 15 ps more, so about 910 ps remain for logic and wire. The critical
+cycles are given in the following table.
+
+===============  ============================================================  ========
+Cycle            Path                                                          Estimate
+===============  ============================================================  ========
+Scoreboard loop  register file read 240, forward mux, 16-bit add, compare,     650 ps
+                 write setup 55
+Broadcast        wakeup register to the farthest bank, about 250 um on M6      250 ps
+Crossbar         release queue heads to the arbiter at the middle, two-grant   770 ps
+                 arbitration, grant fanout, AND-OR bus to the lane registers
+Walker           wait-list read 240, head mux, descriptor address setup 55     450 ps
+===============  ============================================================  ========
+
+The crossbar has the least margin (about 140 ps). It is why the arbiter stands
+at the middle of the bank field: an arbiter at the east edge put the path from
+the west-most bank at about 910 ps.
+
+Port budgets
+------------
+
+Port delays are given against the mean clock arrival at the registers, and
+every port register stands within a few micrometres of its pin. The port
+paths are given in the following table, against the 1,078 ps left after the
+setup uncertainty.
+
+==================  ================================================  ===========
+Port path           Path                                              Estimate
+==================  ================================================  ===========
+Intake inputs       input delay 555, input buffer, register setup     600 ps
+Egress ``tready``   input delay 445, buffered load enable over 129    600 ps
+                    flops and the skid pop
+Completion inputs   input delay 445, input buffer, register setup     490 ps
+Outputs on ``clk``  clock-to-output 70, output buffer, output delay   660 ps
+                    of at most 555
+Ring                1.8 ns of the 4 ns period on each side            2.2 ns left
+==================  ================================================  ===========
+
+Hold and skew
+-------------
+
+Hold is checked at FF with 8 ps of uncertainty. Between flops the clock tree
+keeps skew within about 50 ps, which the clock-to-output of a flop covers on
+most short paths. The macros need 50 ps of hold on every input. With the macro
+clock 30 ps ahead of the launching flops, a write data or address path needs
+only 50 + 8 - 30 = 28 ps of its own delay, which the flop and the wire to the
+pin give at FF (est.). Hold buffers must stay under 10% of the standard-cell
+area.
+
+Measured at the trial placement
+-------------------------------
+
+The figures that the trial synthesis and placement will measure are listed in
+the following table. None has been measured yet.
+
+=============================================  ==================
+Figure                                         Trial placement
+=============================================  ==================
+Standard cells, count and area                 to be measured
+Flip-flops                                     to be measured
+Core outline and utilization                   to be measured
+Setup WNS and TNS, ``clk`` and ``ring_clk``     to be measured
+Hold WNS at FF                                 to be measured
+Hold buffer share of cell area                 to be measured
+Crossbar path slack                            to be measured
+Pair channel peak placement density            to be measured
+Global-route overflow                          to be measured
+Clock insertion delay and skew                 to be measured
+Static IR drop per rail                        to be measured
+=============================================  ==================
+
+Verification
+============
+
+Plan
+----
+
+The release rules are first captured in a Python reference model
+(``model/cxs_ref.py``), which the testbench uses to predict every release, flag
+and counter. The message protocol is model-checked in Murphi, with one model of
+the messages (``model/messages.m``) and one of the bank pipeline
+(``model/bank_pipeline.m``, described with the bank engine). The self-checking
+testbench is written from this specification and the interface document,
+independently of the RTL. Its runs are listed in the design review
+document against the findings that they cover. The ``workload`` run prints
+``FIGURE releases_per_cycle`` and the ``latency`` run prints ``FIGURE
+wakeup_cycles``. Sign-off uses the project's one configuration with the locked
+limits. Until the trial synthesis and placement have run, every size and
+timing figure in this document is an estimate.
+
+Message model
+-------------
+
+The message model has one slot, two banks of two entries, four uses and four
+chunks, so that each generation is used twice. Use 0 takes two completions so
+that two completions can meet on the slot, and one chunk may be a first-step
+chunk. It contains the delays in which the slot-reuse races happen: the intake
+to a bank, the arm to the scoreboard, the completions to the scoreboard, the
+scoreboard's read-modify-write, and the broadcast, which reaches every bank at
+once. The host and the receive side keep the rules of the interface document
+as assumptions, and any message that a state does not expect (a re-arm, an
+over-count, a generation error) is an error. The model checks the following.
+
+* No chunk is released before its use is done.
+* No chunk is lost. Every run ends with every chunk released, and any other
+  state without a next step is reported as a deadlock.
+* No count carries into another use. A completion is counted only into its own
+  use, and an early count only into the arm of its own use.
+
+The model leaves out the second slot and the other register file, the
+collective check, the crossbar and the lanes (a release ends at the bank), the
+free list, and the bank's memory ports. Their stalls appear only as an
+unbounded wait of a chunk in its entry register, and the bank pipeline model
+covers them cycle by cycle.
+
+The full model explores 8,234,118 states (37,371,744 rules fired) in 47 s with
+4 threads and finds no error (``make -C model model``).
+
+Counterexamples
+---------------
+
+Each rule of the design was removed in turn to see that the model fails
+without it (``make -C model variants``). The results are given in the following
+table. Each counterexample is a testbench case, listed in the design review
+document.
+
+=======  =====================================  ========================================================
+Variant  Rule removed                           Counterexample
+=======  =====================================  ========================================================
+1        generation in the bank's ready test    a chunk of use 1 finds use 0's wakeup and leaves at once
+2        intake holds an arm behind chunks on   a chunk of use 1 on its way misses its wakeup, use 2 is
+         their way                              armed and done, and the chunk is stranded
+3        woken stack holds a later chunk off    a chunk of use 2 joins use 0's woken stack and leaves
+                                                with it
+4        entry register tests from its first    a chunk waits in its entry register while uses 0 to 3
+         cycle and watches the wakeup bus       finish and is then stacked on a stale generation
+5        re-arm only once the banks have the    a chunk of use 2 meets use 0's wakeup because use 1's
+         wakeup                                 wakeup is still on its way, and leaves at once
+6        slot valid bit                         the first completion after reset is dropped as an
+                                                over-count
+7        early count                            completions before the arm are lost and the use is
+                                                never done
+8        completions at most one use ahead      a completion of use 1 before the first arm makes the
+                                                slot expect generation 0 again, and use 0's completion
+                                                is dropped
+=======  =====================================  ========================================================
+
+Decisions taken while modelling
+-------------------------------
+
+The model made four points precise that the plan left open. They are
+reflected in the interface document.
+
+* A chunk that enters its bank while the bank already shows its use's wakeup
+  must keep that result. The first version of the model tested a chunk only
+  when it left the entry register and stranded it after the next use had
+  been armed and finished. The entry register therefore tests from its first
+  cycle and keeps a ready result, for every chunk and not only for one that is
+  held back by a woken stack (variant 4).
+* Done, for the host's re-arm, must mean that the banks have applied the
+  wakeup. The scoreboard's done comes up to 3 cycles earlier, and a re-arm in
+  that window releases a chunk of the new use on the wakeup of the use two
+  before (variant 5). The host rule is therefore stated in terms of what the
+  host can observe, a transferred command or the wakeup counter, both of which
+  come after the banks.
+* Completions may run only one use ahead of the arms, because the early count
+  holds one generation (variant 8). This is a rule for the receive side.
+* The first arm of a slot after a core reset may carry either generation,
+  because the first completion sets the slot's generation to the other value.
