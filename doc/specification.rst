@@ -345,9 +345,13 @@ Signals route on M1 to M7. The macros obstruct M1 to M4, and M5 and M7 are
 vertical, so east and west runs over the macros use M6 only, and drops into the
 channels use M5 and M7. The broadcast bus runs east from the scoreboard on M6.
 The crossbar's data path is one AND-OR bus per lane that passes every channel,
-so two buses of about 128 bits cross the bank field, not eight. Each pair
-channel carries 684 macro pin connections (267 for each descriptor memory and
-75 for each wait-list memory).
+so two buses of about 128 bits cross the bank field, not eight. Over the
+126 um macro column M6 has about 1,970 tracks at its 64 nm pitch, against
+about 280 wires of the two lane buses and the broadcast. The two descriptor
+buses (2 x 126 wires) run in the north strip, where M4 alone has about 375
+tracks at 48 nm over 18 um. Each pair channel carries 684 macro pin
+connections (267 for each descriptor memory and 75 for each wait-list
+memory).
 
 Fit check for other bank counts
 -------------------------------
