@@ -1,0 +1,158 @@
+# =============================================================================
+# Makefile : DIVOT-CXS synthesis and layout through global placement
+# =============================================================================
+
+SHELL       := /bin/bash
+DESIGN_JSON ?= design.json
+DESIGN_TOP  := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
+RTL_FILES   := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+THREADS     ?= 8
+BUILD       := build
+
+# ---------------------------------------------------------------- platform
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_DIR  ?= /opt/signoff
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+MACROS       := fakeram_256x128 fakeram7_256x32 fakeregfile_128x64
+
+# LVT first, so that it gives the units and the flops, then SLVT for the
+# paths that need it. The memories' typical views come last.
+cell_libs     = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+CELL_LIBS    := $(call cell_libs,LVT) $(call cell_libs,SLVT)
+MACRO_LIBS   := $(MACROS:%=$(LIB_DIR)/%.lib)
+TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS   := $(MACROS:%=$(LEF_DIR)/%.lef)
+SET_RC       := $(PLATFORM_DIR)/setRC.tcl
+
+SDC          := constraints/func.sdc
+SDC_FILES    := constraints/func.sdc constraints/shift.sdc constraints/environment.sdc
+
+SYN_DIR      := $(BUILD)/syn
+NETLIST      := $(SYN_DIR)/$(DESIGN_TOP).v
+
+export DESIGN_TOP RTL_FILES THREADS PLATFORM_DIR CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS SET_RC
+export SDC SYN_DIR NETLIST
+
+include tools/tools.mk
+
+# ---------------------------------------------------------------- targets
+.PHONY: all synth floorplan place check check-cases early eqcheck flow image clean FORCE
+all: flow
+
+synth:     $(BUILD)/syn/$(DESIGN_TOP).v
+floorplan: $(BUILD)/fp/4_scan.odb
+place:     $(BUILD)/place/6_stitch.odb
+check:     $(BUILD)/place/check.pass
+early:     $(BUILD)/signoff_early/pass
+eqcheck:   $(BUILD)/eqcheck/pass
+flow:      place check
+image:     $(BUILD)/place/layout.png
+
+# ---------------------------------------------------------------- content stamps
+# A stage runs again only when the content of its inputs changes. Each stamp
+# holds the hashes of the stage's inputs and settings, and is rewritten, and
+# so made newer, only when they differ from the last run.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new && echo '$(2)' >> $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+endef
+
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES) tools/tools.mk
+
+# ---------------------------------------------------------------- synthesis
+$(BUILD)/syn/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(DESIGN_JSON),$(DESIGN_TOP) $(SYNTH_SETTINGS))
+
+$(BUILD)/syn/$(DESIGN_TOP).v: $(BUILD)/syn/inputs.sha256
+	rm -rf $(BUILD)/syn/stages
+	$(call run_synth,$(BUILD)/syn/synth.log)
+	grep -E 'FLOW-040|^cells|^area' $(BUILD)/syn/synth.log
+
+# ---------------------------------------------------------------- floorplan, taps, grid, scan swap
+$(BUILD)/fp/1_floorplan.sha256: FORCE | $(BUILD)/syn/$(DESIGN_TOP).v
+	$(call stamp,$(BUILD)/syn/$(DESIGN_TOP).v flow/floorplan.tcl $(FLOW_COMMON))
+
+$(BUILD)/fp/1_floorplan.odb: $(BUILD)/fp/1_floorplan.sha256
+	$(call run_pnr,flow/floorplan.tcl,$(BUILD)/fp/1_floorplan.log)
+
+$(BUILD)/fp/%.sha256: FORCE
+	$(call stamp,$(STAGE_INPUT) flow/$(STAGE_SCRIPT).tcl $(FLOW_COMMON))
+
+$(BUILD)/fp/2_tapcell.sha256: STAGE_INPUT = $(BUILD)/fp/1_floorplan.odb
+$(BUILD)/fp/2_tapcell.sha256: STAGE_SCRIPT = tapcell
+$(BUILD)/fp/3_pdn.sha256:     STAGE_INPUT = $(BUILD)/fp/2_tapcell.odb
+$(BUILD)/fp/3_pdn.sha256:     STAGE_SCRIPT = pdn
+$(BUILD)/fp/4_scan.sha256:    STAGE_INPUT = $(BUILD)/fp/3_pdn.odb
+$(BUILD)/fp/4_scan.sha256:    STAGE_SCRIPT = scan_swap
+
+$(BUILD)/fp/2_tapcell.sha256: | $(BUILD)/fp/1_floorplan.odb
+$(BUILD)/fp/3_pdn.sha256:     | $(BUILD)/fp/2_tapcell.odb
+$(BUILD)/fp/4_scan.sha256:    | $(BUILD)/fp/3_pdn.odb
+
+$(BUILD)/fp/2_tapcell.odb: $(BUILD)/fp/2_tapcell.sha256
+	$(call run_pnr,flow/tapcell.tcl,$(BUILD)/fp/2_tapcell.log)
+$(BUILD)/fp/3_pdn.odb: $(BUILD)/fp/3_pdn.sha256
+	$(call run_pnr,flow/pdn.tcl,$(BUILD)/fp/3_pdn.log)
+$(BUILD)/fp/4_scan.odb: $(BUILD)/fp/4_scan.sha256
+	$(call run_pnr,flow/scan_swap.tcl,$(BUILD)/fp/4_scan.log)
+
+# ---------------------------------------------------------------- placement and stitching
+$(BUILD)/place/5_place.sha256: FORCE | $(BUILD)/fp/4_scan.odb
+	$(call stamp,$(BUILD)/fp/4_scan.odb flow/place.tcl $(FLOW_COMMON))
+$(BUILD)/place/5_place.odb: $(BUILD)/place/5_place.sha256
+	$(call run_pnr,flow/place.tcl,$(BUILD)/place/5_place.log)
+	grep -E '^(wns|tns|worst slack)' $(BUILD)/place/5_place.log
+
+$(BUILD)/place/6_stitch.sha256: FORCE | $(BUILD)/place/5_place.odb
+	$(call stamp,$(BUILD)/place/5_place.odb flow/scan_stitch.tcl $(FLOW_COMMON))
+$(BUILD)/place/6_stitch.odb: $(BUILD)/place/6_stitch.sha256
+	$(call run_pnr,flow/scan_stitch.tcl,$(BUILD)/place/6_stitch.log)
+	grep -E '^(wns|tns)' $(BUILD)/place/6_stitch.log
+
+# ---------------------------------------------------------------- checks
+$(BUILD)/place/check.sha256: FORCE | $(BUILD)/place/6_stitch.odb
+	$(call stamp,$(BUILD)/place/6_stitch.odb scripts/check_floorplan.tcl flow/settings.tcl signoff/$(DESIGN_TOP).limits.toml)
+$(BUILD)/place/check.pass: $(BUILD)/place/check.sha256
+	rm -f $@
+	CHECK_DB=$(BUILD)/place/6_stitch.odb $(call run_pnr,scripts/check_floorplan.tcl,$(BUILD)/place/check.log)
+	tail -3 $(BUILD)/place/check.log
+	touch $@
+
+# Each case damages a copy of the placed design, and the check must fail on it
+check-cases: $(BUILD)/place/6_stitch.odb
+	@for case in tests/cases/floorplan_*.tcl; do \
+	    name=$$(basename $$case .tcl); \
+	    if FLOW_HOOKS='$(PNR_HOOKS)' CHECK_DB=$(BUILD)/place/6_stitch.odb CHECK_CASE=$$case \
+	        $(PNR) -exit scripts/check_floorplan.tcl > $(BUILD)/place/$$name.log 2>&1; then \
+	        echo "$$name: the check passed a bad design"; exit 1; \
+	    fi; \
+	    grep -m1 '^check:.*FAIL' $(BUILD)/place/$$name.log || { echo "$$name: no failure found"; tail -5 $(BUILD)/place/$$name.log; exit 1; }; \
+	done
+
+$(BUILD)/signoff_early/pass: $(BUILD)/place/6_stitch.odb
+	rm -f $@
+	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place/6_stitch.def --out $(BUILD)/signoff_early \
+	    > $(BUILD)/signoff_early.log 2>&1 || { tail -30 $(BUILD)/signoff_early.log; exit 1; }
+	tail -1 $(BUILD)/signoff_early.log
+	touch $@
+
+$(BUILD)/eqcheck/pass: $(BUILD)/place/6_stitch.odb
+	$(call run_eqcheck,$(BUILD)/eqcheck,$(BUILD)/place/$(DESIGN_TOP).v,$(BUILD)/syn/stages)
+	tail -3 $(BUILD)/eqcheck/eqcheck.log
+	touch $@
+
+# ---------------------------------------------------------------- picture
+$(BUILD)/place/layout.png: $(BUILD)/place/6_stitch.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/place/6_stitch.def IMAGE_PNG=$@ \
+	    openroad -no_init -exit flow/image.tcl > $(BUILD)/place/image.log 2>&1
+
+clean:
+	rm -rf $(BUILD)/syn $(BUILD)/fp $(BUILD)/place $(BUILD)/eqcheck $(BUILD)/signoff_early

@@ -1,0 +1,38 @@
+# =============================================================================
+# place.tcl : DIVOT-CXS global placement and repair
+# =============================================================================
+
+source flow/common.tcl
+load_stage build/fp/4_scan.odb
+check_endpoints */SI
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+# ---------------------------------------------------------------- port buffers
+# scan_en and test_mode are held by case analysis, so they get their buffers
+# from the design repair below, which also builds the scan_en tree.
+buffer_ports -inputs -outputs
+
+# ---------------------------------------------------------------- global placement
+global_placement -timing_driven -density $place_density
+
+# ---------------------------------------------------------------- repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement
+
+# ---------------------------------------------------------------- reports
+file mkdir build/place/reports
+estimate_parasitics -placement
+report_wns
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > build/place/reports/setup_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > build/place/reports/drv.rpt
+report_design_area
+report_cell_usage > build/place/reports/cell_usage.rpt
+
+save_stage build/place/5_place
