@@ -170,16 +170,13 @@ module cxs_crossbar
     logic [BANKS-1:0] taken;
     logic [BANKS-1:0] wrapped;
     logic [BANKS-1:0] last_part;
-    logic [BANKS:0]   later;
 
-    assign wrapped      = taken & ~start_q[p];
-    assign last_part    = (|wrapped) ? wrapped : taken;
-    assign later[BANKS] = 1'b0;
+    assign wrapped   = taken & ~start_q[p];
+    assign last_part = (|wrapped) ? wrapped : taken;
 
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       assign taken[b]         = rel_pop[b] & (level[b] == PRIO_W'(p));
-      assign later[b]         = later[b+1] | last_part[b];
-      assign start_next[p][b] = (|taken) ? ~later[b] : start_q[p][b];
+      assign start_next[p][b] = (|taken) ? ~(|last_part[BANKS-1:b]) : start_q[p][b];
     end
   end
 
