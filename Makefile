@@ -43,7 +43,7 @@ export SDC SYN_DIR NETLIST
 include tools/tools.mk
 
 # ---------------------------------------------------------------- targets
-.PHONY: all synth floorplan place check check-cases early eqcheck flow image clean FORCE
+.PHONY: all synth floorplan place check check-cases early eqcheck flow image congestion clean FORCE
 all: flow
 
 synth:     $(BUILD)/syn/$(DESIGN_TOP).v
@@ -54,6 +54,7 @@ early:     $(BUILD)/signoff_early/pass
 eqcheck:   $(BUILD)/eqcheck/pass
 flow:      place check
 image:     $(BUILD)/place/layout.png
+congestion: $(BUILD)/place/congestion.log
 
 # ---------------------------------------------------------------- content stamps
 # A stage runs again only when the content of its inputs changes. Each stamp
@@ -149,7 +150,13 @@ $(BUILD)/eqcheck/pass: $(BUILD)/place/6_stitch.odb
 	tail -3 $(BUILD)/eqcheck/eqcheck.log
 	touch $@
 
-# ---------------------------------------------------------------- picture
+# ---------------------------------------------------------------- congestion and picture
+$(BUILD)/place/congestion.log: $(BUILD)/place/6_stitch.odb flow/congestion.tcl
+	$(call run_pnr,flow/congestion.tcl,$@.new)
+	mv $@.new $@
+	grep -A12 'Final congestion report' $@
+	grep -E 'GRT-9011|GRT-9041' $@
+
 $(BUILD)/place/layout.png: $(BUILD)/place/6_stitch.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/place/6_stitch.def IMAGE_PNG=$@ \
 	    openroad -no_init -exit flow/image.tcl > $(BUILD)/place/image.log 2>&1

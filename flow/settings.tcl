@@ -67,7 +67,9 @@ set strap_pitch         7.20
 set strap_offset        1.00
 
 # ---------------------------------------------------------------- routing
-set signal_layers       M1-M7
+# Signals may use M1 to M7. M1 holds the cell pins and rails, so routes start
+# on M2, and clock trunks keep to the wider upper layers.
+set signal_layers       M2-M7
 set clock_layers        M4-M7
 
 # ---------------------------------------------------------------- placement
