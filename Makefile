@@ -43,7 +43,7 @@ export SDC SYN_DIR NETLIST
 include tools/tools.mk
 
 # ---------------------------------------------------------------- targets
-.PHONY: all synth floorplan place check check-cases early eqcheck flow image congestion clean FORCE
+.PHONY: all synth floorplan place check check-cases flow-cases early eqcheck flow image congestion clean FORCE
 all: flow
 
 synth:     $(BUILD)/syn/$(DESIGN_TOP).v
@@ -137,6 +137,23 @@ check-cases: $(BUILD)/place/6_stitch.odb
 	    fi; \
 	    grep -m1 '^check:.*FAIL' $(BUILD)/place/$$name.log || { echo "$$name: no failure found"; tail -5 $(BUILD)/place/$$name.log; exit 1; }; \
 	done
+
+# Each case gives a stage a bad input in a folder of its own, and the stage
+# must stop with the expected message
+define flow_case
+	@rm -rf $(BUILD)/cases/$(1) && mkdir -p $(BUILD)/cases/$(1)/fp
+	@cp $(BUILD)/fp/4_scan.odb $(BUILD)/cases/$(1)/fp/
+	@if FLOW_BUILD=$(BUILD)/cases/$(1) $(3) $(PNR) -exit flow/$(2).tcl > $(BUILD)/cases/$(1).log 2>&1; then \
+	    echo "$(1): the flow passed a bad input"; exit 1; \
+	fi
+	@grep -m1 -E '$(4)' $(BUILD)/cases/$(1).log || { echo "$(1): stopped for another reason"; tail -5 $(BUILD)/cases/$(1).log; exit 1; }
+endef
+
+flow-cases: $(BUILD)/fp/4_scan.odb
+	$(call flow_case,unmatched_port,floorplan,SDC=tests/cases/flow_unmatched_port.sdc,constraints: .*not found)
+	$(call flow_case,unclocked_register,floorplan,SDC=tests/cases/flow_unclocked_register.sdc,constraints: unconstrained)
+	$(call flow_case,macro_overlap,place,FLOW_CASE=tests/cases/flow_macro_overlap.tcl,macros: .* overlaps)
+	$(call flow_case,open_supply,place,FLOW_CASE=tests/cases/flow_open_supply.tcl,supplies: )
 
 $(BUILD)/signoff_early/pass: $(BUILD)/place/6_stitch.odb
 	rm -f $@

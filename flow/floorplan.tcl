@@ -153,23 +153,7 @@ foreach inst [concat [dict values $desc_macros] [dict values $wait_macros] $regf
     $inst setHalo $halo $halo $halo $halo 0
 }
 
-# ---------------------------------------------------------------- macro legality
-set placed {}
-foreach inst [concat [dict values $desc_macros] [dict values $wait_macros] $regfile_macros] {
-    set box [$inst getBBox]
-    set name [$inst getName]
-    if {[$box xMin] < round($core_lx * $dbu) || [$box yMin] < round($core_ly * $dbu)
-        || [$box xMax] > round($core_ux * $dbu) || [$box yMax] > round($core_uy * $dbu)} {
-        error "floorplan: $name lies outside the core"
-    }
-    foreach {other other_box} $placed {
-        if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax]
-            && [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
-            error "floorplan: $name overlaps $other"
-        }
-    }
-    lappend placed $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
+check_macros
 
 # ---------------------------------------------------------------- pins
 # Every interface is spread evenly, in bit order, over its stretch of its
@@ -233,4 +217,4 @@ if {[llength $unplaced]} {
 }
 
 # ---------------------------------------------------------------- save
-save_stage build/fp/1_floorplan
+save_stage $build/fp/1_floorplan

@@ -3,7 +3,7 @@
 # =============================================================================
 
 source flow/common.tcl
-load_stage build/fp/2_tapcell.odb
+load_stage $build/fp/2_tapcell.odb
 
 # ---------------------------------------------------------------- supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -41,20 +41,6 @@ if {[regexp -line {^.*PDN-0252.*$} $log found]} {
     error "pdn: $found"
 }
 
-# ---------------------------------------------------------------- supply checks
-set block [ord::get_db_block]
-set open {}
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-}
-if {[llength $open]} {
-    error "pdn: [llength $open] supply pins are unconnected, such as [lrange $open 0 4]"
-}
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_supplies
 
-save_stage build/fp/3_pdn
+save_stage $build/fp/3_pdn

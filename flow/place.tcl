@@ -3,8 +3,10 @@
 # =============================================================================
 
 source flow/common.tcl
-load_stage build/fp/4_scan.odb
+load_stage $build/fp/4_scan.odb
 check_endpoints */SI
+check_macros
+check_supplies
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
@@ -23,16 +25,17 @@ repair_design
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement
+check_supplies
 
 # ---------------------------------------------------------------- reports
-file mkdir build/place/reports
+file mkdir $build/place/reports
 estimate_parasitics -placement
 report_wns
 report_tns
 report_worst_slack -min
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > build/place/reports/setup_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > build/place/reports/drv.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $build/place/reports/setup_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place/reports/drv.rpt
 report_design_area
-report_cell_usage > build/place/reports/cell_usage.rpt
+report_cell_usage > $build/place/reports/cell_usage.rpt
 
-save_stage build/place/5_place
+save_stage $build/place/5_place

@@ -3,7 +3,7 @@
 # =============================================================================
 
 source flow/common.tcl
-load_stage build/place/5_place.odb
+load_stage $build/place/5_place.odb
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -158,8 +158,8 @@ proc tie_input {net} {
 }
 
 set buffer [$db findMaster BUFx2_ASAP7_75t_L]
-file mkdir build/place/reports
-set report [open build/place/reports/scan_chains.rpt w]
+file mkdir $build/place/reports
+set report [open $build/place/reports/scan_chains.rpt w]
 set index 0
 foreach chain $chains {
     set clock [expr {$index < $scan_chains_clk ? "clk" : "ring_clk"}]
@@ -200,17 +200,18 @@ foreach inst [$block getInsts] {
         odb::dbInst_destroy $inst
     }
 }
-global_connect
 
 # ---------------------------------------------------------------- legalize and check
 detailed_placement
 check_placement
+check_macros
+check_supplies
 check_endpoints
 
 estimate_parasitics -placement
 report_wns
 report_tns
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > build/place/reports/setup_paths_stitched.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $build/place/reports/setup_paths_stitched.rpt
 
-write_verilog build/place/divot_cxs.v
-save_stage build/place/6_stitch
+write_verilog $build/place/$::env(DESIGN_TOP).v
+save_stage $build/place/6_stitch

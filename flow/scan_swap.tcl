@@ -3,7 +3,7 @@
 # =============================================================================
 
 source flow/common.tcl
-load_stage build/fp/3_pdn.odb
+load_stage $build/fp/3_pdn.odb
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -61,4 +61,4 @@ foreach inst [$block getInsts] {
 global_connect
 puts "scan: $swapped flops swapped, [llength $kept] synchronizer flops kept: [join $kept {, }]"
 
-save_stage build/fp/4_scan
+save_stage $build/fp/4_scan

@@ -3,7 +3,7 @@
 # =============================================================================
 
 source flow/common.tcl
-load_stage build/fp/1_floorplan.odb
+load_stage $build/fp/1_floorplan.odb
 
 tapcell -distance $tap_distance \
     -tapcell_master $tap_cell \
@@ -11,4 +11,4 @@ tapcell -distance $tap_distance \
     -halo_width_x   $macro_halo \
     -halo_width_y   $macro_halo
 
-save_stage build/fp/2_tapcell
+save_stage $build/fp/2_tapcell

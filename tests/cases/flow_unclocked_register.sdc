@@ -1,0 +1,6 @@
+# =============================================================================
+# flow_unclocked_register.sdc : the ring clock left undefined
+# =============================================================================
+
+source constraints/func.sdc
+delete_clock [get_clocks ring_clk]

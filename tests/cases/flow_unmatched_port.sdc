@@ -1,0 +1,6 @@
+# =============================================================================
+# flow_unmatched_port.sdc : a budget on a port the design lacks
+# =============================================================================
+
+source constraints/func.sdc
+set_input_delay -clock clk -max 555 [get_ports s_desc_tuser]
