@@ -79,6 +79,9 @@ set place_density       0.62
 # netlist, and the smallest drive strengths crowd the pins
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
+# Share of the standard cells, in percent, that may be SLVT
+set slvt_share_max      28.0
+
 # ---------------------------------------------------------------- scan
 set scan_chains_clk     8
 set scan_chains_ring    1

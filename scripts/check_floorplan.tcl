@@ -326,8 +326,25 @@ if {$enabled != [dict size $scan_flops]} {
 }
 result chains $faults "$chains chains of [join $lengths {, }] flops, [llength $non_scan] synchronizer flops outside"
 
+# ---------------------------------------------------------------- threshold voltage
+# LVT is the main threshold and SLVT stays at or below its share of the cells
+set cells 0
+set slvt  0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match "*_ASAP7_75t_SL" [$master getName]]} { incr slvt }
+}
+set share [expr {100.0 * $slvt / $cells}]
+set faults {}
+if {$share > $slvt_share_max} {
+    lappend faults [format "SLVT is %.1f%% of %d cells, above %.0f%%" $share $cells $slvt_share_max]
+}
+result threshold $faults [format "SLVT %.1f%% of %d cells" $share $cells]
+
 # ---------------------------------------------------------------- verdict
 if {$failures} {
-    error "check: $failures of 6 checks failed"
+    error "check: $failures of 7 checks failed"
 }
-puts "check: all 6 checks passed"
+puts "check: all 7 checks passed"
