@@ -72,7 +72,7 @@ FLAG_BOUND = 1 << 33
 FLAG_LATENCY = 1 << 34
 
 FULL_KEEP = 0xFFFF
-PAYLOAD_SEED = 0x5EED
+INTAKE_BEATS = 3
 
 
 class Case:
@@ -162,13 +162,12 @@ class Case:
              reserved=0):
         # The block merges a pair taken in one cycle as port 0 then port 1,
         # so a pair for one slot in the other order is kept apart.
-        previous = self.last_comp
-        if previous == (len(self.events) - 1, 1, slot) and port == 0:
+        if self.last_comp == (1, slot) and port == 0:
             sync = 1
         word = ref.completion_word(slot, gen, coll, count, reserved)
         index = self.add(EV_COMP, sub=port | (sync << 1), data=word,
                          after=after, delay=delay)
-        self.last_comp = (index, port, slot)
+        self.last_comp = (port, slot)
         self.model.completion(word, index)
         return index
 
@@ -474,6 +473,15 @@ def run_reuse():
     return case
 
 
+def full_stop(case, cycles):
+    """Beats offered to full banks. The intake may keep a few beats of its
+    own, so the fourth must be held for the given number of cycles."""
+    for _ in range(INTAKE_BEATS):
+        case.beat(case.chunk(0), case.chunk(0))
+    case.beat(case.chunk(0), case.chunk(0), blocked=cycles)
+    case.idle(cycles + 20)
+
+
 def run_capacity():
     """Every bank filled to 256, drained, refilled while releasing."""
     case = Case("capacity", seed=14)
@@ -484,8 +492,7 @@ def run_capacity():
     last = case.post([case.chunk(1, 0, 0) for _ in range(2048)])
     case.idle(40, after=last)
     case.check_free()
-    case.beat(case.chunk(0), case.chunk(0), blocked=120)
-    case.idle(140)
+    full_stop(case, 120)
 
     # wake it and refill with one chunk on each of 256 slots
     case.comp(0, 0, 0, 7, 1)
@@ -499,8 +506,7 @@ def run_capacity():
     case.idle(60, after=last)
     case.drain()
     case.check_free()
-    case.beat(case.chunk(0), None, blocked=60)
-    case.idle(80)
+    full_stop(case, 60)
 
     # finish every slot, split over both ports
     for slot in range(256):
@@ -557,6 +563,65 @@ def run_collide():
     case.idle(40)
     case.comp(1, slot, 0, coll, 1)
     case.drain()
+
+    # a single word and a same-cycle pair in consecutive cycles, both orders
+    for trial in range(3):
+        slot = 170 + 2 * trial
+        case.beat(case.arm(slot, 0, coll, 8), case.chunk(1, slot, 0))
+        pairs = [[(1, 3)], [(0, 1), (1, 1)]] if trial == 0 else \
+                [[(0, 1), (1, 1)], [(1, 3)]] if trial == 1 else \
+                [[(0, 2), (1, 1)], [(0, 1), (1, 1)]]
+        first = True
+        for group in pairs:
+            for position, (port, count) in enumerate(group):
+                sync = 1 if position == 0 and not first else 0
+                case.comp(port, slot, 0, coll, count, sync=sync,
+                          delay=20 if first and position == 0 else 0)
+            first = False
+        case.idle(30)
+        case.reg_check(ref.REG_ERR)
+        remaining = 8 - sum(count for group in pairs for _, count in group)
+        case.comp(0, slot, 0, coll, remaining)
+        case.drain()
+        case.idle(20)
+        case.reg_check(ref.REG_ERR)
+
+    # the same around a second slot of the same register file
+    first_slot, second_slot, odd_slot = 180, 182, 185
+    case.beat(case.arm(first_slot, 1, 4, 2), case.chunk(1, first_slot, 1))
+    case.beat(case.arm(second_slot, 0, 5, 5), case.chunk(1, second_slot, 0))
+    case.beat(case.arm(odd_slot, 1, 6, 1), case.chunk(1, odd_slot, 1))
+    case.comp(0, first_slot, 1, 4, 1, delay=20)
+    case.comp(1, odd_slot, 1, 6, 1)
+    case.comp(0, first_slot, 1, 4, 0, delay=1)
+    case.comp(1, first_slot, 1, 4, 1)
+    case.comp(1, second_slot, 0, 5, 3, sync=1)
+    case.comp(0, second_slot, 0, 5, 1, sync=1)
+    case.comp(1, second_slot, 0, 5, 1)
+    case.drain()
+    case.idle(20)
+    case.reg_check(ref.REG_ERR)
+
+    # a same-cycle pair while an arm of the same register file goes in
+    for offset in range(-4, 8):
+        slot = 190 + 2 * (offset + 4)
+        armed = 220 + 2 * (offset + 4)
+        case.beat(case.arm(slot, 0, coll, 2), case.chunk(1, slot, 0))
+        case.comp(0, slot, 0, coll, 1, delay=20)
+        anchor = case.idle(20)
+        pending = sorted([(8, "pair"), (8 + offset, "arm")])
+        for delay, what in pending:
+            if what == "arm":
+                case.beat(case.arm(armed, 0, coll, 1), case.chunk(1, armed, 0),
+                          after=anchor, delay=delay)
+            else:
+                case.comp(0, slot, 0, coll, 0, after=anchor, delay=delay)
+                case.comp(1, slot, 0, coll, 1)
+        case.comp(1, armed, 0, coll, 1, delay=10)
+        case.drain()
+        case.idle(20)
+        case.reg_check(ref.REG_ERR)
+        case.reg_write(ref.REG_ERR, 0x3F)
 
     # both ports, same register file, different slots, every cycle
     slots = [140 + 2 * index for index in range(8)]
@@ -990,12 +1055,15 @@ def run_random(name, seed, lane, percent, desc_gap, comp_gap):
                 part = rng.randrange(1, left + 1)
                 parts.append(part)
                 left -= part
+            # an empty word goes first and alone, so that no order of taking
+            # a pair can put it behind the word that finishes the use
             if rng.random() < 0.2:
-                parts.insert(rng.randrange(len(parts)), 0)
+                parts.insert(0, 0)
             index = case.comp(rng.randrange(2), slot, gen, coll, parts[0],
                               after=arm_beat, delay=16)
-            for part in parts[1:]:
+            for position, part in enumerate(parts[1:]):
                 index = case.comp(rng.randrange(2), slot, gen, coll, part,
+                                  sync=1 if position == 0 and parts[0] == 0 else 0,
                                   delay=rng.choice((0, 0, 0, 1, 3)))
             slot_free_after[slot] = index
             pool.append(slot)
