@@ -138,13 +138,15 @@ module cxs_intake
   assign any_ready   = |app_ready;
   assign two_ready   = |ready_rest;
 
-  // Bus 0 takes the first bank, bus 1 the second, or the first when bus 0 is idle
+  // Bus 0 takes the first bank, bus 1 the second, or the first when bus 0 is
+  // idle. Every bank but the one that takes bus 0 selects bus 1, which keeps
+  // the second pick out of the select path.
   assign accept[0] = bus_pending[0] & any_ready;
   assign accept[1] = bus_pending[1] & (bus_pending[0] ? two_ready : any_ready);
 
   assign app_valid = ((bus_pending[0] | bus_pending[1]) ? pick_first : '0)
                    | ((bus_pending[0] & bus_pending[1]) ? pick_second : '0);
-  assign app_sel   = bus_pending[0] ? pick_second : '1;
+  assign app_sel   = ~({BANKS{bus_pending[0]}} & pick_first);
   assign pick_last = (bus_pending[0] & accept[1]) ? pick_second : pick_first;
 
   // ---------------------------------------------------------------- stream order
