@@ -99,7 +99,9 @@ proc sole_flop_load {inst} {
         set load [lindex $loads 0]
         set master [[$load getMaster] getName]
         if {[string match "SDFH*" $master]} { return $load }
-        if {![regexp {^(INV|BUF)} $master]} { return "" }
+        if {[llength [lmap iterm [$load getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]] != 1} {
+            return ""
+        }
         set net [[lindex [lmap iterm [$load getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
     }
     return ""

@@ -240,6 +240,18 @@ proc clock_port {net} {
         set net [[lindex $inputs 0] getNet]
     }
 }
+proc repeater {inst} {
+    # A buffer or inverter of any kind: one signal in, one out, no state
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} { return 0 }
+    set ins 0
+    set outs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] eq "INPUT"} { incr ins } elseif {[$mterm getIoType] eq "OUTPUT"} { incr outs }
+    }
+    expr {$ins == 1 && $outs == 1}
+}
 proc through_buffers {net} {
     # The scan flop inputs that a net reaches through buffers and inverters
     set found {}
@@ -249,7 +261,7 @@ proc through_buffers {net} {
         set master [[$inst getMaster] getName]
         if {[string match "SDFH*" $master]} {
             lappend found $iterm
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[repeater $inst]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[through_buffers [$out getNet]] }
             }
@@ -306,7 +318,7 @@ for {set k 0} {$k < $chains} {incr k} {
         if {$driver eq "NULL"} { set tail "NULL"; break }
         if {[$driver getInst] eq $last} break
         set ins [lmap iterm [[$driver getInst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-        if {[llength $ins] != 1 || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} { set tail "NULL"; break }
+        if {[llength $ins] != 1 || ![repeater [$driver getInst]]} { set tail "NULL"; break }
         set tail [[lindex $ins 0] getNet]
     }
     if {$last eq "" || $tail eq "NULL"} {
