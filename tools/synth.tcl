@@ -21,7 +21,12 @@ set_dont_use $::env(DONT_USE)
 set_layout_estimate -figures [list leak_price $::env(LEAK_PRICE)]
 
 # ---------------------------------------------------------------- design
-read_rtl -top $top -unit_per_file {*}$::env(RTL_FILES)
+# Parameters of the top, as NAME=VALUE, for trial builds such as BANKS=6
+set parameters {}
+if {[info exists ::env(DESIGN_PARAMETERS)]} {
+    foreach parameter $::env(DESIGN_PARAMETERS) { lappend parameters -parameter $parameter }
+}
+read_rtl -top $top -unit_per_file {*}$parameters {*}$::env(RTL_FILES)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
