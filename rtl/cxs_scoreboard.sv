@@ -113,11 +113,13 @@ module cxs_scoreboard
   end
 
   // ---------------------------------------------------------------- dispatcher
-  // Two completions for one use are added into one update. A zero count is
-  // not merged, because after a completion that finishes the use it must
-  // still raise OVER. An arm that lost its register file once wins it on
+  // Two completions for one use in one cycle are added in one update, with
+  // port 0 taken as the first. A pair for one slot that cannot be merged
+  // goes port 0 first. An arm that lost its register file once wins it on
   // the next cycle.
+  logic               same_slot;
   logic               merge;
+  logic               tail_zero;
   logic [COUNT_W:0]   merged_count;
   logic               arm_wait;
   logic [1:0]         favour1;
@@ -130,12 +132,11 @@ module cxs_scoreboard
   logic [1:0]         grant_arm;
   logic [1:0]         conflict;
 
-  assign merge        = head_valid[0] & head_valid[1]
-                      & (head_slot[0] == head_slot[1])
+  assign same_slot    = head_valid[0] & head_valid[1] & (head_slot[0] == head_slot[1]);
+  assign merge        = same_slot
                       & (head_gen[0] == head_gen[1])
-                      & (head_coll[0] == head_coll[1])
-                      & (head_count[0] != '0)
-                      & (head_count[1] != '0);
+                      & (head_coll[0] == head_coll[1]);
+  assign tail_zero    = (head_count[1] == '0);
   assign merged_count = {1'b0, head_count[0]} + {1'b0, head_count[1]};
 
   for (genvar r = 0; r < 2; r++) begin : g_dispatch
@@ -143,10 +144,10 @@ module cxs_scoreboard
     assign want1[r]     = head_valid[1] & (head_slot[1][0] == r[0]);
     assign want_arm[r]  = head_valid[2] & (head_slot[2][0] == r[0]);
     assign grant_arm[r] = want_arm[r] & (arm_wait | ~(want0[r] | want1[r]));
-    assign pick1[r]     = want1[r] & (~want0[r] | favour1[r]);
+    assign pick1[r]     = want1[r] & (~want0[r] | (favour1[r] & ~same_slot));
     assign grant0[r]    = ~grant_arm[r] & want0[r] & (merge | ~pick1[r]);
     assign grant1[r]    = ~grant_arm[r] & want1[r] & (merge | pick1[r]);
-    assign conflict[r]  = ~grant_arm[r] & want0[r] & want1[r] & ~merge;
+    assign conflict[r]  = ~grant_arm[r] & want0[r] & want1[r] & ~same_slot;
   end
 
   assign head_pop[0] = |grant0;
@@ -175,13 +176,15 @@ module cxs_scoreboard
 
   for (genvar r = 0; r < 2; r++) begin : g_update
     logic               req_valid;
+    logic               req_tail_zero;
     logic [6:0]         req_word;
     logic               req_gen;
     logic [COLL_W-1:0]  req_coll;
     logic [COUNT_W:0]   req_count;
 
     always_comb begin
-      req_valid = grant_arm[r] | grant0[r] | grant1[r];
+      req_valid     = grant_arm[r] | grant0[r] | grant1[r];
+      req_tail_zero = merge & tail_zero;
       if (grant_arm[r]) begin
         req_word  = head_slot[2][SLOT_W-1:1];
         req_gen   = head_gen[2];
@@ -205,21 +208,22 @@ module cxs_scoreboard
     cxs_scoreboard_update #(
       .PARITY (r[0])
     ) u_update (
-      .clk        (clk),
-      .rst        (rst),
-      .req_valid  (req_valid),
-      .req_arm    (grant_arm[r]),
-      .req_word   (req_word),
-      .req_gen    (req_gen),
-      .req_coll   (req_coll),
-      .req_count  (req_count),
-      .wake_valid (wake_valid[r]),
-      .wake_slot  (wake_slot[r]),
-      .wake_gen   (wake_gen[r]),
-      .err_rearm  (rearm[r]),
-      .err_coll   (coll_error[r]),
-      .err_over   (over[r]),
-      .err_gen    (gen_error[r])
+      .clk           (clk),
+      .rst           (rst),
+      .req_valid     (req_valid),
+      .req_arm       (grant_arm[r]),
+      .req_tail_zero (req_tail_zero),
+      .req_word      (req_word),
+      .req_gen       (req_gen),
+      .req_coll      (req_coll),
+      .req_count     (req_count),
+      .wake_valid    (wake_valid[r]),
+      .wake_slot     (wake_slot[r]),
+      .wake_gen      (wake_gen[r]),
+      .err_rearm     (rearm[r]),
+      .err_coll      (coll_error[r]),
+      .err_over      (over[r]),
+      .err_gen       (gen_error[r])
     );
   end
 
@@ -241,10 +245,10 @@ module cxs_scoreboard
       evt_comp <= 2'b00;
     end
     else begin
-      evt_comp <= {comp0_push & comp1_push, comp0_push ^ comp1_push};
+      evt_comp <= {comp1_push, comp0_push};
     end
   end
 
-  assign evt_wake = {wake_valid[0] & wake_valid[1], wake_valid[0] ^ wake_valid[1]};
+  assign evt_wake = wake_valid;
 
 endmodule

@@ -12,6 +12,7 @@ module cxs_scoreboard_update
 
   input  logic               req_valid,
   input  logic               req_arm,
+  input  logic               req_tail_zero,
   input  logic [6:0]         req_word,
   input  logic               req_gen,
   input  logic [COLL_W-1:0]  req_coll,
@@ -39,6 +40,7 @@ module cxs_scoreboard_update
   // ---------------------------------------------------------------- update stage registers
   logic               update_valid;
   logic               update_arm;
+  logic               update_tail_zero;
   logic [6:0]         update_word;
   logic               update_gen;
   logic [COLL_W-1:0]  update_coll;
@@ -54,11 +56,12 @@ module cxs_scoreboard_update
   end
 
   always_ff @(posedge clk) begin
-    update_arm   <= req_arm;
-    update_word  <= req_word;
-    update_gen   <= req_gen;
-    update_coll  <= req_coll;
-    update_count <= req_count;
+    update_arm       <= req_arm;
+    update_tail_zero <= req_tail_zero;
+    update_word      <= req_word;
+    update_gen       <= req_gen;
+    update_coll      <= req_coll;
+    update_count     <= req_count;
   end
 
   // ---------------------------------------------------------------- register file
@@ -171,7 +174,10 @@ module cxs_scoreboard_update
   assign comp_extra   = known & same_gen & ~comp_current;
   assign comp_early   = known & ~same_gen;
   assign comp_reach   = comp_add & (arrived_sum >= {2'b00, expected});
+  // A merged pair whose port 0 word alone finishes the use leaves a port 1
+  // word of count zero for a done use, which is an over-count.
   assign comp_over    = (comp_add & (arrived_sum > {2'b00, expected}))
+                      | (comp_reach & update_tail_zero)
                       | comp_extra
                       | (comp_early & early_full)
                       | (comp_first & update_count[COUNT_W]);

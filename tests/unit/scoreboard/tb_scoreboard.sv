@@ -229,7 +229,7 @@ module tb_scoreboard;
       $display("ERROR cycle %0d: evt_comp %0d, expected %0d", cycle, evt_comp, exp_evt_comp[now]);
       errors++;
     end
-    if (evt_wake != 2'(wake_seen[0]) + 2'(wake_seen[1])) begin
+    if (evt_wake != wake_seen) begin
       $display("ERROR cycle %0d: evt_wake %0d", cycle, evt_wake);
       errors++;
     end
@@ -256,6 +256,12 @@ module tb_scoreboard;
     end
     if (arm_held > 1) begin
       $display("ERROR cycle %0d: arm held back for %0d cycles", cycle, arm_held);
+      errors++;
+    end
+
+    // A pair for one slot goes port 0 first
+    if (dut.same_slot && dut.head_pop[1] && !dut.head_pop[0]) begin
+      $display("ERROR cycle %0d: port 1 taken before port 0 for one slot", cycle);
       errors++;
     end
 
@@ -338,6 +344,7 @@ module tb_scoreboard;
   task automatic record_accepts();
     int later = (cycle + 1) % 4;
     int accepted = 0;
+    // One event bit per port
     event_t e;
     if (comp0_valid && comp0_ready) begin
       e.is_arm = 0;
@@ -346,7 +353,7 @@ module tb_scoreboard;
       e.coll = comp0_data[13:9];
       e.count = comp0_data[31:16];
       queue0.push_back(e);
-      accepted++;
+      accepted += 1;
     end
     if (comp1_valid && comp1_ready) begin
       e.is_arm = 0;
@@ -355,7 +362,7 @@ module tb_scoreboard;
       e.coll = comp1_data[13:9];
       e.count = comp1_data[31:16];
       queue1.push_back(e);
-      accepted++;
+      accepted += 2;
     end
     if (arm_valid && arm_ready) begin
       e.is_arm = 1;
@@ -523,6 +530,21 @@ module tb_scoreboard;
     comp1_data = completion(51, 1, 0, 1);
     tick();
     run_idle(6);
+
+    // Pairs with a zero count: port 0 is applied first, so only a zero on
+    // port 1 after port 0 finished the use is an over-count
+    arm(70, 0, 1, 2);
+    complete(1, completion(70, 0, 1, 1), 0, '0, 70, seen);
+    complete(1, completion(70, 0, 1, 0), 1, completion(70, 0, 1, 1), 70, seen);
+    expect_latency("pair 0 then 1", seen, 3);
+    arm(72, 0, 1, 2);
+    complete(1, completion(72, 0, 1, 1), 0, '0, 72, seen);
+    complete(1, completion(72, 0, 1, 1), 1, completion(72, 0, 1, 0), 72, seen);
+    expect_latency("pair 1 then 0", seen, 3);
+
+    // A pair for one slot with different generations is not merged
+    arm(74, 1, 1, 1);
+    complete(1, completion(74, 0, 1, 1), 1, completion(74, 1, 1, 1), 74, seen);
 
     // Collective mismatch, saturation, extra completion, early saturation
     arm(60, 0, 7, 2);
