@@ -104,6 +104,8 @@ proc load_stage {path} {
         source $::env(FLOW_CASE)
     }
     read_constraints
+    set_dont_use $::dont_use
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
 proc save_stage {path} {

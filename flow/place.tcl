@@ -8,9 +8,6 @@ check_endpoints */SI
 check_macros
 check_supplies
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use
-
 # ---------------------------------------------------------------- port buffers
 # scan_en and test_mode are held by case analysis, so they get their buffers
 # from the design repair below, which also builds the scan_en tree.

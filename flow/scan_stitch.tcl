@@ -203,7 +203,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# ---------------------------------------------------------------- legalize and check
+# ---------------------------------------------------------------- repair and legalize
+# Each scan input adds a load to the output of the flop before it, which can
+# slow a late path, so the new loads get the same repair as placement.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement
 check_macros

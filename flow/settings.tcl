@@ -24,9 +24,9 @@ set macro_grid_y        2.160
 
 # Bank pair tile: two descriptor memories with their pin edges on one channel
 set channel_width       24.0
-set north_strip_min     12.0
-set west_min            20.0
-set east_min            24.0
+set north_strip_min     18.0
+set west_min            25.0
+set east_min            33.0
 set west_share          0.43
 
 # Scoreboard register files at the west edge, with the completion pins between
