@@ -331,6 +331,18 @@ def run_latency():
         case.comp(port, slot, 0, trial, 1, after=beat, delay=40 + trial)
         case.drain()
         case.idle(8 + (trial % 3))
+
+    # every bank works briefly and falls idle again just before the wakeup,
+    # at eight offsets, so that both memory phases meet it
+    for trial in range(8):
+        slot = 40 + trial
+        beat = case.beat(case.arm(slot, 0, trial, 1),
+                         case.chunk(1, slot, 0, flags=FLAG_LATENCY | FLAG_BOUND))
+        anchor = case.idle(40, after=beat)
+        case.post([case.chunk(0) for _ in range(16)], after=anchor, delay=1)
+        case.comp(trial & 1, slot, 0, trial, 1, after=anchor, delay=24 + trial)
+        case.drain()
+        case.idle(10)
     case.check_counters()
     return case
 

@@ -164,6 +164,8 @@ module divot_cxs_tb;
   int     window_end_count = 0;
   bit     window_open = 1'b0;
   logic [15:0] window_banks = '0;
+  int     window_histogram [3];
+  int     releases_now = 0;
   int     quiet_until = -1;
   bit     running = 1'b0;
   int     seed = 0;
@@ -378,6 +380,7 @@ module divot_cxs_tb;
     released_at[ident] = cycle;
     lane_count[lane]++;
     total_released++;
+    releases_now++;
     if (window_open)
       window_banks[bank] = 1'b1;
   endfunction
@@ -429,6 +432,7 @@ module divot_cxs_tb;
     end
 
     // command lanes
+    releases_now = 0;
     for (int lane = 0; lane < 2; lane++) begin
       if (lane_held[lane]) begin
         if (lane_valid[lane] !== 1'b1)
@@ -452,6 +456,8 @@ module divot_cxs_tb;
       lane_held[lane] = lane_valid[lane] === 1'b1 && !lane_ready[lane];
       lane_held_data[lane] = lane_data[lane];
     end
+    if (window_open)
+      window_histogram[releases_now]++;
 
     -> monitor_done;
   end
@@ -995,6 +1001,8 @@ module divot_cxs_tb;
         rate = real'(window_end_count - window_start_count) / real'(window_end - window_start);
         $display("window cycles %0d to %0d, %0d releases, banks %b", window_start, window_end,
                  window_end_count - window_start_count, window_banks);
+        $display("window cycles with 0, 1 and 2 releases: %0d %0d %0d", window_histogram[0],
+                 window_histogram[1], window_histogram[2]);
         $display("FIGURE releases_per_cycle %0.3f", rate);
       end
     end
