@@ -59,7 +59,7 @@ Slot bits (x 256)       flip-flops                  ``last_gen``, ``seen``, ``st
 Descriptor word         256 x 128 memory            {4'b0, link[7:0], payload[115:0]}
 Wait word of slot s     256 x 32 memory             {head1, count1, head0, count0}, 8 bits each,
                                                     count is the stack length less one
-Entry register          flip-flops                  one chunk, its entry and its ready flag
+Entry register          flip-flops                  one chunk and its entry                     
 Ready tail              flip-flops                  newest ready chunk and its entry
 Release queue           flip-flops                  two chunks with their entries
 Held wait write         flip-flops                  slot and wait word of a deferred write
@@ -101,13 +101,13 @@ tests the chunk in every cycle that it stays, as follows.
 
 .. code-block:: text
 
-   ready = !wait | ready_flag | WK0 == (s, g) | WK1 == (s, g)
-                 | seen[s] & last_gen[s] == g
+   ready = !wait | WK0 == (s, g) | WK1 == (s, g) | seen[s] & last_gen[s] == g
 
-``ready_flag`` takes the value of ``ready`` at the end of each cycle that the
-chunk stays, so a wakeup seen while the chunk waits in the register is never
-lost, also when a wakeup of the other generation follows before the chunk
-leaves.
+A ready chunk always commits in the cycle of the test, so a chunk waits in the
+register only while it is not ready. A wakeup (s, g) that arrives while it
+waits makes it ready through the comparison with WK0 and WK1 and it leaves in
+that cycle, before a wakeup of the other generation can change
+``last_gen[s]``.
 
 5.2 Ready append
 ----------------
@@ -244,8 +244,9 @@ in that cycle if the descriptor port is free and the release queue has room.
 --------------
 
 The 512 woken bits form 32 groups of 8 slots. A register holds the OR of each
-group, a second register the group chosen round-robin among those set, and a
-third the first woken stack in that group, read from the live bits. The third
+group, taken from the next value of the bits so that it is never stale, a
+second register the group chosen round-robin among those set, and a third the
+first woken stack in that group, read from the live bits. The third
 register is cleared in the cycle of any take, so a taken stack is never chosen
 twice. The scan is used only when the walker is busy, so its three cycles add
 no latency to an uncontended wakeup.
@@ -266,7 +267,7 @@ without counting the pop of the same cycle.
 -----------
 
 An entry is freed in the cycle after its chunk is popped from the release
-queue. An append takes its entry in the order of the following table.
+queue, and ``free_count`` counts it from that cycle on. An append takes its entry in the order of the following table.
 
 =====  ======================  =============================================
 Order  Source                  Refill
@@ -351,15 +352,16 @@ Capacity                                 256 chunks in memory, entry register,
 11 Clock gating and reset
 =========================
 
-The wakeup registers, the entry register, ``app_ready`` and ``free_count`` run
-on the free clock. Every other register of the engine, the slot bits included,
-runs on the gated clock of ``cxs_clock_gate``. Its enable is set by reset, by a
-valid wakeup register, by a valid entry register and by a registered busy flag
-that is set whenever any gated register would change in the next cycle (an
-open walk or take, a ready list, a release queue entry, a held write, a pending
-push write, a freed entry, a pop in flight, a full free queue or a set group
-of the scan). The slot bits change only through a wakeup register, a push or
-a take, so each change has its enable.
+The wakeup registers, the entry register, ``app_ready``, ``free_count`` and
+the free entries run on the free clock, because they take the raw inputs.
+Every other register of the engine, the slot bits included, runs on the gated
+clock of ``cxs_clock_gate``. Its enable is the OR of reset, a valid wakeup
+register, a valid entry register and a busy term taken from registers: a take
+or walk in progress, a read in flight, a ready list or tail, a release queue
+entry, a held write, a pending push write, a spill or pop request, or a set
+group, choice or candidate of the scan. The slot bits change only through a
+wakeup register, a push or a take, so each change has its enable, and a
+release can be popped only while the release queue holds it.
 
 Reset clears the slot bits except ``last_gen``, every valid bit, pointer,
 counter and list length. Payload, entry and address registers qualified by a

@@ -73,7 +73,6 @@ module cxs_bank
   logic                 entry_gen;
   logic [PAYLOAD_W-1:0] entry_payload;
   logic [ENTRY_W-1:0]   entry_index;
-  logic                 entry_flag;
   logic                 push_pending;
   logic [1:0]           push_stack;
   logic                 app_ready_q;
@@ -217,7 +216,7 @@ module cxs_bank
                      || (wake_valid[1] && (wake_slot[1] == entry_slot) && (wake_gen[1] == entry_gen));
 
   assign ready = entry_valid && !push_pending
-              && (!entry_wait || entry_flag || wake_matches || (slot_seen && (slot_last_gen == entry_gen)));
+              && (!entry_wait || wake_matches || (slot_seen && (slot_last_gen == entry_gen)));
 
   // ---------------------------------------------------------------- take
   logic walker_idle;
@@ -562,10 +561,6 @@ module cxs_bank
       entry_gen     <= app_data[CHUNK_GEN_BIT];
       entry_payload <= app_data[PAYLOAD_W-1:0];
       entry_index   <= alloc_entry;
-      entry_flag    <= 1'b0;
-    end
-    else if (entry_valid && !push_pending) begin
-      entry_flag <= ready;
     end
     if (push_commit) begin
       push_stack <= slot_stack;

@@ -44,42 +44,46 @@ module cxs_bank_slots
   logic [SLOTS-1:0] woken [2];
   logic [SLOTS-1:0] woken_next [2];
 
+  // Each event is decoded once into a high and a low one-hot half, the low half
+  // qualified by the generation, so that each bit needs one gate per event.
+  logic [15:0] wake_high [2];
+  logic [15:0] wake_low  [2][2];
+  logic [15:0] take_high;
+  logic [15:0] take_low  [2];
+  logic [15:0] push_high;
+  logic [15:0] push_low  [2];
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      for (int p = 0; p < 2; p++) begin
+        wake_high[p][i] = wake_valid[p] && (wake_slot[p][7:4] == 4'(i));
+        for (int g = 0; g < 2; g++) begin
+          wake_low[p][g][i] = (wake_slot[p][3:0] == 4'(i)) && (wake_gen[p] == 1'(g));
+        end
+      end
+      take_high[i] = take_valid && (take_slot[7:4] == 4'(i));
+      push_high[i] = push_valid && (push_slot[7:4] == 4'(i));
+      for (int g = 0; g < 2; g++) begin
+        take_low[g][i] = (take_slot[3:0] == 4'(i)) && (take_gen == 1'(g));
+        push_low[g][i] = (push_slot[3:0] == 4'(i)) && (push_gen == 1'(g));
+      end
+    end
+  end
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic hit0;
-    logic hit1;
-
-    assign hit0 = wake_valid[0] && (wake_slot[0] == SLOT_W'(s));
-    assign hit1 = wake_valid[1] && (wake_slot[1] == SLOT_W'(s));
-
-    always_ff @(posedge clk) begin
-      if (hit1) begin
-        last_gen[s] <= wake_gen[1];
-      end
-      else if (hit0) begin
-        last_gen[s] <= wake_gen[0];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        seen[s] <= 1'b0;
-      end
-      else if (hit0 || hit1) begin
-        seen[s] <= 1'b1;
-      end
-    end
+    logic [1:0] woke;
 
     for (genvar g = 0; g < 2; g++) begin : g_gen
-      logic woke;
       logic clear;
       logic set;
 
-      assign woke  = (hit0 && (wake_gen[0] == 1'(g))) || (hit1 && (wake_gen[1] == 1'(g)));
-      assign clear = take_valid && (take_slot == SLOT_W'(s)) && (take_gen == 1'(g));
-      assign set   = push_valid && (push_slot == SLOT_W'(s)) && (push_gen == 1'(g));
+      assign woke[g] = (wake_high[0][s/16] && wake_low[0][g][s%16])
+                    || (wake_high[1][s/16] && wake_low[1][g][s%16]);
+      assign clear   = take_high[s/16] && take_low[g][s%16];
+      assign set     = push_high[s/16] && push_low[g][s%16];
 
       // A take wins over a wakeup of the same stack in the same cycle
-      assign woken_next[g][s] = (woken[g][s] || (woke && stack[g][s])) && !clear;
+      assign woken_next[g][s] = (woken[g][s] || (woke[g] && stack[g][s])) && !clear;
 
       always_ff @(posedge clk) begin
         if (rst) begin
@@ -90,6 +94,20 @@ module cxs_bank_slots
           stack[g][s] <= (stack[g][s] && !clear) || set;
           woken[g][s] <= woken_next[g][s];
         end
+      end
+    end
+
+    // The two wakeups of one cycle come from different register files, so never name one slot
+    always_ff @(posedge clk) begin
+      last_gen[s] <= woke[1] || (last_gen[s] && !woke[0]);
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        seen[s] <= 1'b0;
+      end
+      else begin
+        seen[s] <= seen[s] || woke[0] || woke[1];
       end
     end
   end
