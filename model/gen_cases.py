@@ -963,6 +963,21 @@ def run_errors():
     case.drain()
     settle_and_check(ref.ERR_OVER)
 
+    # a same-cycle pair whose sum passes the count limit, then the same as
+    # early counts of the next use
+    slot = 15
+    case.beat(case.arm(slot, 0, coll, 0xFFFF), case.chunk(1, slot, 0))
+    case.comp(0, slot, 0, coll, 0x8000, delay=20)
+    case.comp(1, slot, 0, coll, 0x8000)
+    case.drain()
+    settle_and_check(ref.ERR_OVER)
+    case.comp(0, slot, 1, coll, 0xC000, delay=10)
+    case.comp(1, slot, 1, coll, 0xC000)
+    settle_and_check(ref.ERR_OVER)
+    case.beat(case.arm(slot, 1, coll, 0xFFFF), case.chunk(1, slot, 1), delay=10)
+    case.drain()
+    settle_and_check(0)
+
     # generation not toggled, and arm against the generation of early counts
     slot = 12
     case.beat(case.arm(slot, 0, coll, 1), case.chunk(1, slot, 0))
