@@ -218,7 +218,8 @@ check_endpoints
 estimate_parasitics -placement
 report_wns
 report_tns
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $build/place/reports/setup_paths_stitched.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded -digits 1 > $build/place/reports/setup_paths_stitched.rpt
+report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -format end -digits 1 > $build/place/reports/setup_paths_stitched_ends.rpt
 
 write_verilog $build/place/$::env(DESIGN_TOP).v
 save_stage $build/place/6_stitch
