@@ -11,14 +11,14 @@ mode ``func`` at SS, overflow is that of a global route of the placed design,
 and area is the standard-cell area with the share of the core that cells and
 macros fill. A dash marks a figure that the stage reached does not give.
 
-============================  ===============  =======  =======  =====  ========  =====  ==================
-Record                        Stage reached    WNS      TNS      Hold   Overflow  DRC    Area
-============================  ===============  =======  =======  =====  ========  =====  ==================
-``reset_output_paths.rst``    synthesis        -0.944   --       --     --        --     --
-``pdn_straps.rst``            power grid       --       --       --     --        --     --
-``first_synthesis.rst``       synthesis        --       --       --     --        --     15,734 um2, 56%
-``first_placement.rst``       stitching        +0.070   0        +0.033 0         --     18,410 um2, 61%
-============================  ===============  =======  =======  =====  ========  =====  ==================
+==========================  =============  ======  ===  ======  ========  ===  ===============
+Record                      Stage reached  WNS     TNS  Hold    Overflow  DRC  Area
+==========================  =============  ======  ===  ======  ========  ===  ===============
+``reset_output_paths.rst``  synthesis      -0.944  --   --      --        --   --
+``pdn_straps.rst``          power grid     --      --   --      --        --   --
+``first_synthesis.rst``     synthesis      --      --   --      --        --   15,734 um2, 56%
+``first_placement.rst``     stitching      +0.070  0    +0.033  0         --   18,410 um2, 61%
+==========================  =============  ======  ===  ======  ========  ===  ===============
 
 2 Conditions
 ============
