@@ -500,6 +500,33 @@ module tb_bank;
     return 1'b1;
   endfunction
 
+  // ---------------------------------------------------------------- coverage of internal events
+  int cover_held_write;
+  int cover_held_bypass;
+  int cover_case3;
+  int cover_case1;
+  int cover_fast_take;
+  int cover_scan_take;
+  int cover_spill;
+  int cover_pop;
+  int cover_tail_move;
+  int cover_two_wakes;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      cover_held_write  += int'(dut.push_pending && dut.take);
+      cover_held_bypass += int'(dut.take_pending && dut.held_valid && (dut.held_slot == dut.take_pending_slot));
+      cover_case3       += int'(dut.entry_valid && !dut.push_pending && !dut.ready && dut.held_valid);
+      cover_case1       += int'(dut.entry_valid && !dut.push_pending && !dut.ready && dut.slot_woken[dut.entry_gen]);
+      cover_fast_take   += int'(dut.take && !dut.cand_valid);
+      cover_scan_take   += int'(dut.take && dut.cand_valid);
+      cover_spill       += int'(dut.spill);
+      cover_pop         += int'(dut.pop_issue);
+      cover_tail_move   += int'(dut.tail_move);
+      cover_two_wakes   += int'(dut.wake_valid == 2'b11);
+    end
+  end
+
   // ---------------------------------------------------------------- main
   string test_name;
   int    seed;
@@ -529,6 +556,10 @@ module tb_bank;
     if (test_name == "all" || test_name == "release_rate")  begin test_release_rate();     reset_bank(); end
     if (test_name == "all" || test_name == "random")        begin test_random(20000); end
 
+    $display("COVER case3=%0d", cover_case3);
+    $display("COVER held_write=%0d held_bypass=%0d case1=%0d fast_take=%0d scan_take=%0d spill=%0d pop=%0d tail_move=%0d two_wakes=%0d",
+             cover_held_write, cover_held_bypass, cover_case1, cover_fast_take, cover_scan_take,
+             cover_spill, cover_pop, cover_tail_move, cover_two_wakes);
     $display("TRACE %016x", trace_hash);
     if (checks == 0) begin
       $display("ERROR no check ran");
