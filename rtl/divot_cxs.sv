@@ -5,7 +5,7 @@
 module divot_cxs
   import cxs_pkg::*;
 #(
-  parameter int          BANKS   = 8,
+  parameter int          BANKS   = 6,
   parameter logic [3:0]  NODE_ID = 4'd0
 ) (
   input  logic          clk,
