@@ -146,6 +146,8 @@ module divot_cxs_tb;
   int           posted_at [MAX_CHUNKS];
   int           released_at [MAX_CHUNKS];
   int           first_valid_at [MAX_CHUNKS];
+  int           sibling [MAX_CHUNKS];
+  int           bank_of [MAX_CHUNKS];
   int           entry_owner [BANKS * 256];
   int           chunk_count;
 
@@ -302,6 +304,8 @@ module divot_cxs_tb;
     logic [127:0] word;
     logic [15:0]  keep;
     int           ident;
+    int           first;
+    first = -1;
     for (int half = 0; half < 2; half++) begin
       word = events[index][128 * half +: 128];
       keep = events[index][256 + 16 * half +: 16];
@@ -319,6 +323,11 @@ module divot_cxs_tb;
       posted[ident] = 1'b1;
       posted_at[ident] = cycle;
       payload[ident] = word[115:0];
+      if (first >= 0) begin
+        sibling[first] = ident;
+        sibling[ident] = first;
+      end
+      first = ident;
     end
   endfunction
 
@@ -367,6 +376,11 @@ module divot_cxs_tb;
                        lane, ident, need_comp));
     end
 
+    // the two chunks of one beat go to two banks
+    if (sibling[ident] >= 0 && released[sibling[ident]] && bank_of[sibling[ident]] == bank)
+      fail($sformatf("chunks %0d and %0d of one beat both went to bank %0d", sibling[ident],
+                     ident, bank));
+
     // an entry is never shared by two chunks held at once
     if (entry_check && bank < BANKS) begin
       owner = entry_owner[bank * 256 + entry];
@@ -378,6 +392,7 @@ module divot_cxs_tb;
 
     released[ident] = 1'b1;
     released_at[ident] = cycle;
+    bank_of[ident] = bank;
     lane_count[lane]++;
     total_released++;
     releases_now++;
@@ -1059,6 +1074,7 @@ module divot_cxs_tb;
     end
     foreach (first_valid_at[position]) begin
       first_valid_at[position] = -1;
+      sibling[position] = -1;
       posted_at[position] = -1;
       released_at[position] = -1;
     end
