@@ -7,17 +7,18 @@
 module divot_cxs_tb;
 
   // ---------------------------------------------------------------- sizes
-  localparam int BANKS       = 8;
-  localparam int NODE_ID     = 0;
-  localparam int MAX_EVENTS  = 32768;
-  localparam int MAX_CHUNKS  = 16384;
-  localparam int NONE        = 'hFFFF;
-  localparam int MAX_ERRORS  = 20;
-  localparam int WAIT_LIMIT  = 60000;
-  localparam int RING_TRIES  = 64;
-  localparam int WAKEUP_BOUND = 9;
-  localparam int READY_EDGE  = 8;
-  localparam int RING_QUIET  = 4;
+  localparam int  BANKS          = 8;
+  localparam int  NODE_ID        = 0;
+  localparam int  MAX_EVENTS     = 32768;
+  localparam int  MAX_CHUNKS     = 16384;
+  localparam int  NONE           = 'hFFFF;
+  localparam int  MAX_ERRORS     = 20;
+  localparam int  WAIT_LIMIT     = 60000;
+  localparam int  FINAL_DRAIN    = 20000;
+  localparam int  RING_TRIES     = 64;
+  localparam int  WAKEUP_BOUND   = 9;
+  localparam int  READY_EDGE     = 8;
+  localparam int  RING_QUIET     = 4;
   localparam real RING_PERIOD_NS = 4.0;
   localparam real WATCHDOG_NS    = 400000.0;
 
@@ -1053,7 +1054,6 @@ module divot_cxs_tb;
   initial begin : sequencer
     string stem;
     int    index;
-    int    final_drain;
 
     // case files
     if (!$value$plusargs("test=%s", test_name))
@@ -1118,8 +1118,7 @@ module divot_cxs_tb;
     end
 
     // every chunk whose use is done leaves, and nothing else follows
-    final_drain = 20000;
-    drain(index, final_drain);
+    drain(index, FINAL_DRAIN);
     wait_cycles(40);
     while (ring_queue.size() > 0)
       @(monitor_done);
