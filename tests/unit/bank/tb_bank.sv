@@ -571,6 +571,7 @@ module tb_bank;
     end
     else begin
       $display("0 passed, 1 failed");
+      $fatal(1, "bank testbench failed");
     end
     $finish;
   end
