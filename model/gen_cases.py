@@ -42,6 +42,7 @@ EV_LANE_MODE = 8
 EV_WINDOW = 9
 EV_INPUT_MODE = 10
 EV_QUIET = 11
+EV_FAIR = 12
 
 RING_WRITE = 0
 RING_CHECK = 1
@@ -247,6 +248,9 @@ class Case:
 
     def quiet(self, cycles):
         return self.add(EV_QUIET, param=cycles)
+
+    def fair(self, releases):
+        return self.add(EV_FAIR, param=releases)
 
     # ------------------------------------------------------------ output
     def write(self, directory):
@@ -521,14 +525,37 @@ def run_capacity():
     full_stop(case, 60)
 
     # finish every slot, split over both ports
-    for slot in range(256):
-        gen = 1 if slot == 0 else 0
-        case.comp(slot & 1, slot, gen, 8, 5)
-        case.comp((slot + 1) & 1, slot, gen, 8, 3)
-    case.drain()
+    gens = [1] + [0] * 255
+    finish_all(case, gens)
+    case.check_free()
+
+    # every slot in every bank: ready on arrival, then a stack of the other
+    # generation, then ready on arrival again
+    every_slot(case, gens)
+    case.idle(40)
+    case.post([case.arm(slot, gens[slot] ^ 1, 8, 8) for slot in range(256)])
+    gens = [gen ^ 1 for gen in gens]
+    every_slot(case, gens)
+    case.idle(60)
+    finish_all(case, gens)
+    every_slot(case, gens)
     case.check_free()
     case.check_counters()
     return case
+
+
+def every_slot(case, gens):
+    """One chunk per slot per bank, eight consecutive chunks per slot so that
+    the round-robin allocation spreads each slot over the banks."""
+    words = [case.chunk(1, index // 8, gens[index // 8]) for index in range(2048)]
+    return case.post(words)
+
+
+def finish_all(case, gens):
+    for slot in range(256):
+        case.comp(slot & 1, slot, gens[slot], 8, 5)
+        case.comp((slot + 1) & 1, slot, gens[slot], 8, 3)
+    case.drain()
 
 
 def run_collide():
@@ -861,13 +888,20 @@ def run_ring():
     case.reg_write(ref.REG_CTRL, 0x0003)
     case.drain()
 
-    # round-robin only, then priority again
-    case.reg_write(ref.REG_ARB, 0)
-    case.beat(case.arm(3, 0, 1, 1), None)
-    case.post([case.chunk(1, 3, 0) for _ in range(40)])
-    case.comp(0, 3, 0, 1, 1, delay=20)
-    case.drain()
-    case.reg_write(ref.REG_ARB, 1)
+    # every bank holds work and one lane is stopped, so round-robin must
+    # reach every bank within a few rounds, with and without priority
+    for arb in (0, 1):
+        case.reg_write(ref.REG_ARB, arb)
+        case.reg_write(ref.REG_CTRL, 0x0001)
+        case.idle(20)
+        last = case.post([case.chunk(0, prio=2) for _ in range(64)])
+        case.idle(40, after=last)
+        case.lane_mode(LANE_STOPPED, lanes=2)
+        case.fair(24)
+        case.reg_write(ref.REG_CTRL, 0x0003)
+        case.idle(60)
+        case.lane_mode(LANE_READY)
+        case.drain()
     case.reg_check(ref.REG_ARB)
 
     # batch and event counters
@@ -895,8 +929,11 @@ def run_errors():
         case.reg_write(ref.REG_ERR, bits)
         case.reg_check(ref.REG_ERR)
 
-    # reserved type, descriptor 1 still taken
+    # reserved type in either position, the other still taken
     case.beat((3 << 126) | case.rng.getrandbits(126), case.chunk(0))
+    settle_and_check(ref.ERR_BAD_TYPE)
+    case.beat(case.chunk(0), 3 << 126)
+    case.beat(case.chunk(0), (3 << 126) | case.rng.getrandbits(106) << 20)
     settle_and_check(ref.ERR_BAD_TYPE)
 
     # partial keep, descriptor 0 still taken

@@ -35,6 +35,7 @@ module divot_cxs_tb;
   localparam int EV_WINDOW     = 9;
   localparam int EV_INPUT_MODE = 10;
   localparam int EV_QUIET      = 11;
+  localparam int EV_FAIR       = 12;
 
   localparam int RING_WRITE   = 0;
   localparam int RING_CHECK   = 1;
@@ -170,6 +171,8 @@ module divot_cxs_tb;
   int     window_histogram [3];
   int     releases_now = 0;
   int     quiet_until = -1;
+  int     fair_left = 0;
+  logic [15:0] fair_banks = '0;
   bit     running = 1'b0;
   int     seed = 0;
   logic [31:0] random_state = 32'h1234_5678;
@@ -397,6 +400,15 @@ module divot_cxs_tb;
     lane_count[lane]++;
     total_released++;
     releases_now++;
+
+    // round-robin reaches every bank within the marked releases
+    if (fair_left > 0) begin
+      fair_banks[bank] = 1'b1;
+      fair_left--;
+      if (fair_left == 0 && fair_banks != 16'((1 << BANKS) - 1))
+        fail($sformatf("banks %b granted in a round-robin window, every bank holds work",
+                       fair_banks));
+    end
     if (window_open)
       window_banks[bank] = 1'b1;
   endfunction
@@ -987,6 +999,11 @@ module divot_cxs_tb;
           desc_gap = param_of(index);
         else
           comp_gap = param_of(index);
+        accepted_at[index] = cycle;
+      end
+      EV_FAIR: begin
+        fair_left = param_of(index);
+        fair_banks = '0;
         accepted_at[index] = cycle;
       end
       EV_QUIET: begin
