@@ -462,6 +462,10 @@ module divot_cxs_tb;
     // command lanes
     releases_now = 0;
     for (int lane = 0; lane < 2; lane++) begin
+      if (core_quiet) begin
+        lane_held[lane] = 1'b0;
+        continue;
+      end
       if (lane_held[lane]) begin
         if (lane_valid[lane] !== 1'b1)
           fail($sformatf("lane %0d dropped tvalid before its transfer", lane));
@@ -1088,13 +1092,21 @@ module divot_cxs_tb;
     foreach (accepted_at[position]) begin
       accepted_at[position] = -1;
       started_at[position] = -1;
+      discarded[position] = 1'b0;
     end
     foreach (first_valid_at[position]) begin
       first_valid_at[position] = -1;
       sibling[position] = -1;
+      bank_of[position] = -1;
       posted_at[position] = -1;
       released_at[position] = -1;
+      posted[position] = 1'b0;
+      released[position] = 1'b0;
+      dead[position] = 1'b0;
+      payload[position] = '0;
     end
+    foreach (window_histogram[position])
+      window_histogram[position] = 0;
     foreach (entry_owner[position])
       entry_owner[position] = -1;
     comp_current[0] = -1;
