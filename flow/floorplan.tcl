@@ -59,6 +59,9 @@ foreach inst [$block getInsts] {
 set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 set core_width  [snap_up [expr {sqrt($core_area * $aspect_ratio)}] [expr {2 * $site_width}]]
 set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
+if {[llength $core_size] == 2} {
+    lassign $core_size core_width core_height
+}
 
 # ---------------------------------------------------------------- bank tiles
 set desc_master_db    [[ord::get_db] findMaster $desc_master]

@@ -12,9 +12,11 @@ set wait_master         fakeram7_256x32
 set regfile_master      fakeregfile_128x64
 
 # ---------------------------------------------------------------- floorplan
-# Core width over height is 2, sized from the synthesized cells and macros
+# Core width over height is 2, sized from the synthesized cells and macros.
+# At RTL freeze the outline is fixed here as {width height} in um.
 set utilization         0.56
 set aspect_ratio        2.0
+set core_size           {}
 
 # Die margins keep the core on whole rows and macro pins on M4 tracks (2.16 um)
 set core_margin_x       1.08
