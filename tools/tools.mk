@@ -12,14 +12,21 @@ SYNTH_SETTINGS    = $(SYNTH_DONT_USE) $(SYNTH_LEAK_PRICE) $(THREADS)
 define run_synth
 	DONT_USE='$(SYNTH_DONT_USE)' LEAK_PRICE=$(SYNTH_LEAK_PRICE) SIGNOFF_SDC_DIR=$(SIGNOFF_DIR) \
 	    $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+	grep -E 'FLOW-040|^cells|^area' $(1)
 endef
 
 # ---------------------------------------------------------------- layout
 PNR              := laypnr
 PNR_HOOKS        :=
+PNR_RUN           = FLOW_HOOKS='$(PNR_HOOKS)' $(PNR) -exit
 
 define run_pnr
-	FLOW_HOOKS='$(PNR_HOOKS)' $(PNR) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	$(PNR_RUN) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+endef
+
+define show_congestion
+	grep -A12 'Final congestion report' $(1)
+	grep -E 'GRT-9011|GRT-9041' $(1)
 endef
 
 # ---------------------------------------------------------------- equivalence
@@ -55,6 +62,7 @@ define run_eqcheck
 	  echo "budget_wall_s: $(EQCHECK_BUDGET_S)"; \
 	  echo "report_json: eqcheck.json"; } > $(1)/job.yaml
 	cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
+	grep -m1 'Verdict' $(1)/eqcheck.log
 endef
 
 space := $(subst ,, )
