@@ -75,7 +75,6 @@ $(BUILD)/syn/inputs.sha256: FORCE
 $(BUILD)/syn/$(DESIGN_TOP).v: $(BUILD)/syn/inputs.sha256
 	rm -rf $(BUILD)/syn/stages
 	$(call run_synth,$(BUILD)/syn/synth.log)
-	grep -E 'FLOW-040|^cells|^area' $(BUILD)/syn/synth.log
 
 # ---------------------------------------------------------------- floorplan, taps, grid, scan swap
 $(BUILD)/fp/1_floorplan.sha256: FORCE | $(BUILD)/syn/$(DESIGN_TOP).v
@@ -131,8 +130,8 @@ $(BUILD)/place/check.pass: $(BUILD)/place/check.sha256
 check-cases: $(BUILD)/place/6_stitch.odb
 	@for case in tests/cases/floorplan_*.tcl; do \
 	    name=$$(basename $$case .tcl); \
-	    if FLOW_HOOKS='$(PNR_HOOKS)' CHECK_DB=$(BUILD)/place/6_stitch.odb CHECK_CASE=$$case \
-	        $(PNR) -exit scripts/check_floorplan.tcl > $(BUILD)/place/$$name.log 2>&1; then \
+	    if CHECK_DB=$(BUILD)/place/6_stitch.odb CHECK_CASE=$$case \
+	        $(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/place/$$name.log 2>&1; then \
 	        echo "$$name: the check passed a bad design"; exit 1; \
 	    fi; \
 	    grep -m1 '^check:.*FAIL' $(BUILD)/place/$$name.log || { echo "$$name: no failure found"; tail -5 $(BUILD)/place/$$name.log; exit 1; }; \
@@ -143,7 +142,7 @@ check-cases: $(BUILD)/place/6_stitch.odb
 define flow_case
 	@rm -rf $(BUILD)/cases/$(1) && mkdir -p $(BUILD)/cases/$(1)/fp
 	@cp $(BUILD)/fp/4_scan.odb $(BUILD)/cases/$(1)/fp/
-	@if FLOW_BUILD=$(BUILD)/cases/$(1) $(3) $(PNR) -exit flow/$(2).tcl > $(BUILD)/cases/$(1).log 2>&1; then \
+	@if FLOW_BUILD=$(BUILD)/cases/$(1) $(3) $(PNR_RUN) flow/$(2).tcl > $(BUILD)/cases/$(1).log 2>&1; then \
 	    echo "$(1): the flow passed a bad input"; exit 1; \
 	fi
 	@grep -m1 -E '$(4)' $(BUILD)/cases/$(1).log || { echo "$(1): stopped for another reason"; tail -5 $(BUILD)/cases/$(1).log; exit 1; }
@@ -164,15 +163,13 @@ $(BUILD)/signoff_early/pass: $(BUILD)/place/6_stitch.odb
 
 $(BUILD)/eqcheck/pass: $(BUILD)/place/6_stitch.odb
 	$(call run_eqcheck,$(BUILD)/eqcheck,$(BUILD)/place/$(DESIGN_TOP).v,$(BUILD)/syn/stages)
-	tail -3 $(BUILD)/eqcheck/eqcheck.log
 	touch $@
 
 # ---------------------------------------------------------------- congestion and picture
 $(BUILD)/place/congestion.log: $(BUILD)/place/6_stitch.odb flow/congestion.tcl
 	$(call run_pnr,flow/congestion.tcl,$@.new)
 	mv $@.new $@
-	grep -A12 'Final congestion report' $@
-	grep -E 'GRT-9011|GRT-9041' $@
+	$(call show_congestion,$@)
 
 $(BUILD)/place/layout.png: $(BUILD)/place/6_stitch.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/place/6_stitch.def IMAGE_PNG=$@ \
