@@ -156,7 +156,7 @@ flow-cases: $(BUILD)/fp/4_scan.odb
 
 $(BUILD)/signoff_early/pass: $(BUILD)/place/6_stitch.odb
 	rm -f $@
-	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place/6_stitch.def --out $(BUILD)/signoff_early \
+	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --early $(BUILD)/place/6_stitch.def --out $(BUILD)/signoff_early \
 	    > $(BUILD)/signoff_early.log 2>&1 || { tail -30 $(BUILD)/signoff_early.log; exit 1; }
 	tail -1 $(BUILD)/signoff_early.log
 	touch $@
