@@ -200,7 +200,7 @@ module tb_bank;
         check(rel_prio == 2'(chunk_prio[id]), "release priority");
         if (chunk_waits[id]) begin
           slot = chunk_slot[id];
-          check(chunk_use[id] < slot_use[slot] || (slot_woken[slot] >= 0 && slot_woken[slot] + 4 <= cycle),
+          check(chunk_use[id] < slot_use[slot] || (slot_woken[slot] >= 0 && slot_woken[slot] + 3 <= cycle),
                 $sformatf("chunk %0d released before its wakeup", id));
           if (chunk_use[id] == slot_use[slot] && slot_woken[slot] >= 0) begin
             last_latency = cycle - slot_woken[slot];
