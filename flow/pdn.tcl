@@ -28,10 +28,12 @@ add_pdn_connect -grid core -layers [list M2 $strap_layer] -max_rows 1 -max_colum
 # ---------------------------------------------------------------- macros
 # The memories' supply rails run east and west on M4 and are reached by
 # stacked vias from every M9 strap that crosses them. The strap pitch is
-# below the width of the narrowest memory, so each gets both nets.
+# below the width of the narrowest memory, so each gets both nets. Each
+# memory's grid keeps to its own outline: with the placement halo it would
+# cover the lowest rails of the wait-list memory above, which then got no via.
 set macro_masters [list $desc_master $wait_master $regfile_master]
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
-    -halo [lrepeat 4 $macro_halo]
+    -halo [lrepeat 4 $macro_grid_halo]
 add_pdn_connect -grid macros -layers [list M4 $strap_layer] -max_rows 1 -max_columns 1
 
 # The grid builder reports shorts only as a warning

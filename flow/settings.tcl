@@ -67,6 +67,7 @@ set strap_layer          M9
 set strap_width         0.40
 set strap_pitch         7.20
 set strap_offset        1.00
+set macro_grid_halo     0.05
 
 # ---------------------------------------------------------------- routing
 # Signals may use M1 to M7. M1 holds the cell pins and rails, so routes start
