@@ -52,8 +52,37 @@ Shorts reported by the builder      2,396          0
 check_power_grid, VDD and VSS       not run        connected
 ==================================  =============  ==========
 
-4 Open
+4 Memory rails and drop at placement
+=====================================
+
+On the placed design at 6 banks, a count of the vias on every memory supply
+rail found the three lowest rails of each wait-list memory without a via.
+The grid of the descriptor memory below, widened by the 1.08 um placement
+halo, covered them. Each memory's grid now keeps to its outline (0.05 um),
+and only the lowest VSS rail of each wait-list memory, 0.19 um above the top
+rail of the memory below, is left without a via. It is joined to the others
+inside the memory.
+
+A static drop estimate of the placed design at SS gave the figures in the
+following table. Every input toggles at 0.2 of the clock, each memory draws
+its figure of the specification, and the M9 straps are fed over their whole
+length, as the block's pins.
+
+===========================  ==========  ==========
+Figure                       VDD         VSS
+===========================  ==========  ==========
+Total power                  95.8 mW     95.8 mW
+Worst drop                   13.4 mV     20.7 mV
+Worst drop, share            2.13%       3.29%
+===========================  ==========  ==========
+
+The worst VSS drops lie at the bank clock gates, which drive all the flops of
+their bank before the clock tree is built, at the end of a row beside a
+memory. Away from them the drop stays below 12 mV (1.8%).
+
+5 Open
 ======
 
-Static IR drop is not run before routing. The specification's section on the
-power grid still names M8 straps.
+The drop is estimated again after the clock tree, with the workload's
+activity. The specification's section on the power grid still names M8
+straps.
