@@ -298,10 +298,11 @@ specification and the interface document.
        the other banks wait on completions that depend on this beat, the
        stream deadlocks.
      - minor
-     - The capacity rule states that a beat with two chunks needs free
-       entries in two banks, so the host posts single-chunk beats then.
-     - ``capacity``: all free entries in one bank, single-chunk beats taken
-       and a two-chunk beat held (planned).
+     - The intake sends the two chunks of a beat to one bank, one after the
+       other, when only that bank can take an append, so a beat never waits
+       for a second bank.
+     - ``capacity``: all free entries in one bank and a two-chunk beat taken
+       (planned). ``random`` runs check the allocation rule.
    * - DR-27 Slot-state flops behind the wait-list memories
      - A bank's 1,536 slot-state flops need about 560 um2 without their
        update logic, against 351 um2 (8.36 x 42 um) behind its wait-list

@@ -177,7 +177,9 @@ Bank placement and back-pressure
 
 Each chunk goes to a bank that has a free entry, chosen round-robin among the
 banks that can take an append. The two chunks of one beat go to two different
-banks, so a beat with two chunks waits until two banks can take one each.
+banks when two banks can take an append in that cycle. When only one bank can,
+the first chunk goes to it and the second follows to the next bank that can
+take it, which may be the same bank two cycles later.
 ``s_desc_tready`` is low while ``CTRL[0]`` is 0, while the core is in reset,
 and while the intake cannot take the next beat. The intake passes an arm to
 the scoreboard only when every chunk ahead of it in the stream has entered its
@@ -316,8 +318,7 @@ outcome that follows.
        generation, or wait until a later one.
    * - H2
      - Chunks that wait on uses not yet done are kept within the capacity
-       that the free counts report. A beat with two chunks needs free
-       entries in two banks.
+       that the free counts report.
      - none
      - ``s_desc_tready`` stays low (``FULL`` shows the banks) and the stream
        can deadlock if the completions that would free the banks depend on
