@@ -9,6 +9,7 @@ Usage: python3 model/gen_cases.py [OUTPUT_DIR]   (default tests/cases)
 
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -43,6 +44,7 @@ EV_WINDOW = 9
 EV_INPUT_MODE = 10
 EV_QUIET = 11
 EV_FAIR = 12
+EV_CONFIG = 13
 
 RING_WRITE = 0
 RING_CHECK = 1
@@ -76,17 +78,32 @@ FULL_KEEP = 0xFFFF
 INTAKE_BEATS = 3
 
 
+def design_banks():
+    """Default bank count of the top level, which the testbench builds."""
+    top = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                       "rtl", "divot_cxs.sv")
+    with open(top) as handle:
+        match = re.search(r"parameter\s+int\s+BANKS\s*=\s*(\d+)", handle.read())
+    if not match:
+        raise SystemExit(f"no BANKS parameter in {top}")
+    return int(match.group(1))
+
+
+BANKS = design_banks()
+
+
 class Case:
     """Ordered events of one testbench run, with the model run alongside."""
 
     def __init__(self, name, seed=1):
         self.name = name
         self.rng = random.Random(seed)
-        self.model = ref.ReleaseModel()
+        self.model = ref.ReleaseModel(banks=BANKS)
         self.events = []
         self.chunk_flags = {}
         self.next_chunk = 0
         self.last_comp = None
+        self.add(EV_CONFIG, param=BANKS)
 
     # ------------------------------------------------------------ raw events
     def add(self, kind, sub=0, data=0, keep=0, last=0, after=None, delay=0,
@@ -288,9 +305,10 @@ def run_workload():
     case = Case("workload", seed=11)
     case.lane_mode(LANE_READY)
 
-    # fill every bank, even chunks on slot 1 and odd chunks on slot 2
+    # fill every bank, four banks on slot 1 and the rest on slot 2
     case.beat(case.arm(1, 0, 1, 2), case.arm(2, 0, 2, 2))
-    words = [case.chunk(1, 1 + (index & 1), 0) for index in range(2048)]
+    words = [case.chunk(1, 1 if index % BANKS < 4 else 2, 0)
+             for index in range(BANKS * ref.ENTRIES)]
     fill_end = case.post(words, last_every=16)
 
     # wake slot 1 and keep the intake fed while its chunks leave
@@ -503,9 +521,9 @@ def run_capacity():
     case = Case("capacity", seed=14)
     case.lane_mode(LANE_READY)
 
-    # 2048 chunks on one slot
+    # every entry of every bank on one slot
     case.beat(case.arm(0, 0, 7, 1), None)
-    last = case.post([case.chunk(1, 0, 0) for _ in range(2048)])
+    last = case.post([case.chunk(1, 0, 0) for _ in range(BANKS * ref.ENTRIES)])
     case.idle(40, after=last)
     case.check_free()
     full_stop(case, 120)
@@ -515,8 +533,8 @@ def run_capacity():
     words = [case.arm(0, 1, 8, 8)] + [case.arm(slot, 0, 8, 8) for slot in range(1, 256)]
     case.post(words, after=None, delay=40)
     words = []
-    for index in range(2048):
-        slot = (index // 8) % 256
+    for index in range(BANKS * ref.ENTRIES):
+        slot = index // BANKS
         words.append(case.chunk(1, slot, 1 if slot == 0 else 0))
     last = case.post(words)
     case.idle(60, after=last)
@@ -545,9 +563,10 @@ def run_capacity():
 
 
 def every_slot(case, gens):
-    """One chunk per slot per bank, eight consecutive chunks per slot so that
-    the round-robin allocation spreads each slot over the banks."""
-    words = [case.chunk(1, index // 8, gens[index // 8]) for index in range(2048)]
+    """One chunk per slot per bank, consecutive chunks per slot so that the
+    round-robin allocation spreads each slot over the banks."""
+    words = [case.chunk(1, index // BANKS, gens[index // BANKS])
+             for index in range(BANKS * ref.ENTRIES)]
     return case.post(words)
 
 
@@ -836,8 +855,11 @@ def run_ring():
     case = Case("ring", seed=18)
     case.lane_mode(LANE_READY)
 
-    # reset values
+    # a ring reset leaves no read to fetch
+    case.ring_reset(hold=5)
     case.raw(OP_FETCH, accept=ACCEPT_NEVER)
+
+    # reset values
     for addr in ([ref.REG_ID, ref.REG_CTRL, ref.REG_ARB, ref.REG_ERR, ref.REG_FULL]
                  + [ref.REG_FREE + bank for bank in range(16)]
                  + list(range(ref.REG_CNT_ARM, ref.REG_CNT_BATCH + 1))

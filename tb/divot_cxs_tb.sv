@@ -7,7 +7,7 @@
 module divot_cxs_tb;
 
   // ---------------------------------------------------------------- sizes
-  localparam int  BANKS          = 8;
+  localparam int  MAX_BANKS      = 16;
   localparam int  NODE_ID        = 0;
   localparam int  MAX_EVENTS     = 32768;
   localparam int  MAX_CHUNKS     = 16384;
@@ -36,6 +36,7 @@ module divot_cxs_tb;
   localparam int EV_INPUT_MODE = 10;
   localparam int EV_QUIET      = 11;
   localparam int EV_FAIR       = 12;
+  localparam int EV_CONFIG     = 13;
 
   localparam int RING_WRITE   = 0;
   localparam int RING_CHECK   = 1;
@@ -150,11 +151,12 @@ module divot_cxs_tb;
   int           first_valid_at [MAX_CHUNKS];
   int           sibling [MAX_CHUNKS];
   int           bank_of [MAX_CHUNKS];
-  int           entry_owner [BANKS * 256];
+  int           entry_owner [MAX_BANKS * 256];
   int           chunk_count;
 
   // ---------------------------------------------------------------- run state
   string  test_name = "";
+  int     banks = 0;
   real    period_ns = 1.111;
   int     cycle = 0;
   int     errors = 0;
@@ -362,7 +364,7 @@ module divot_cxs_tb;
     if (command[115:0] !== payload[ident])
       fail($sformatf("lane %0d chunk %0d payload %h, posted %h", lane, ident,
                      command[115:0], payload[ident]));
-    if (bank >= BANKS)
+    if (bank >= banks)
       fail($sformatf("lane %0d chunk %0d names bank %0d", lane, ident, bank));
 
     // release only after the events that complete its use
@@ -386,7 +388,7 @@ module divot_cxs_tb;
                      ident, bank));
 
     // an entry is never shared by two chunks held at once
-    if (entry_check && bank < BANKS) begin
+    if (entry_check && bank < banks) begin
       owner = entry_owner[bank * 256 + entry];
       if (owner >= 0 && posted_at[ident] < posted_at[owner])
         fail($sformatf("bank %0d entry %0d held chunks %0d and %0d at once", bank, entry,
@@ -405,7 +407,7 @@ module divot_cxs_tb;
     if (fair_left > 0) begin
       fair_banks[bank] = 1'b1;
       fair_left--;
-      if (fair_left == 0 && fair_banks != 16'((1 << BANKS) - 1))
+      if (fair_left == 0 && fair_banks != 16'((1 << banks) - 1))
         fail($sformatf("banks %b granted in a round-robin window, every bank holds work",
                        fair_banks));
     end
@@ -686,6 +688,27 @@ module divot_cxs_tb;
       end
     end
     fail($sformatf("fetch of register %h never accepted", addr));
+  endtask
+
+  // The cases are generated for one bank count, which must be the design's.
+  task automatic check_config(int index);
+    logic [15:0] value;
+    bit          ok;
+    banks = param_of(index);
+    wait_ring_ready();
+    register_read(8'h00, value, ok);
+    if (ok && int'(value[15:12]) != banks) begin
+      fail($sformatf("cases are generated for %0d banks, the design has %0d: run model/gen_cases.py",
+                     banks, value[15:12]));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  task automatic wait_ring_ready();
+    do
+      @(negedge ring_clk);
+    while (!ring_rst_n || ring_edges < RING_QUIET);
   endtask
 
   task automatic run_ring(int index);
@@ -1003,6 +1026,10 @@ module divot_cxs_tb;
           desc_gap = param_of(index);
         else
           comp_gap = param_of(index);
+        accepted_at[index] = cycle;
+      end
+      EV_CONFIG: begin
+        check_config(index);
         accepted_at[index] = cycle;
       end
       EV_FAIR: begin
