@@ -106,18 +106,26 @@ proc sole_flop_load {inst} {
     }
     return ""
 }
-set ordered {}
+set follows {}
 foreach chain $chains {
     foreach inst $chain {
         if {[string match $sync_first_stage [$inst getName]]} {
             set second [sole_flop_load $inst]
             if {$second eq ""} { error "scan: synchronizer stage [$inst getName] does not feed one flop alone" }
-            set chain [lsearch -all -inline -not -exact $chain $second]
-            set at [lsearch -exact $chain $inst]
-            set chain [linsert $chain [expr {$at + 1}] $second]
+            dict set follows $inst $second
         }
     }
-    lappend ordered $chain
+}
+set seconds [dict values $follows]
+set ordered {}
+foreach chain $chains {
+    set kept {}
+    foreach inst $chain {
+        if {$inst in $seconds} continue
+        lappend kept $inst
+        if {[dict exists $follows $inst]} { lappend kept [dict get $follows $inst] }
+    }
+    lappend ordered $kept
 }
 set chains $ordered
 
