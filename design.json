@@ -60,7 +60,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=reuse",
+      "+test=capacity",
+      "+test=collide",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=ring",
+      "+test=errors",
+      "+test=random1",
+      "+test=random2",
+      "+test=random3"
     ]
   },
   "spec": "doc/specification.rst",
