@@ -81,11 +81,11 @@ def drivers_of(instances):
 
 # ---------------------------------------------------------------- chains
 # Walk each chain from its scan output back to its scan input, counting
-# flops and inversions. Every flop and every inverter inverts.
+# flops and inverters. Every flop and every inverter inverts.
 def trace_chain(index, drivers, inputs):
     net = f"scan_out[{index}]"
     flops = []
-    inversions = 0
+    inverters = 0
     seen = set()
     while net != f"scan_in[{index}]":
         if net in inputs:
@@ -98,10 +98,9 @@ def trace_chain(index, drivers, inputs):
         name, master, pins = drivers[net]
         if master.startswith("SDFH"):
             flops.append(name)
-            inversions += 1
             net = pins.get("SI", "")
         elif master.startswith(("INV", "CKINV")):
-            inversions += 1
+            inverters += 1
             net = pins.get("A", "")
         elif master.startswith(("BUF", "HB")):
             net = pins.get("A", "")
@@ -109,7 +108,7 @@ def trace_chain(index, drivers, inputs):
             raise CheckError(f"chain {index}: {net} is driven by {name} ({master}), "
                              "which is no buffer, inverter or scan flop")
     flops.reverse()
-    return flops, inversions - len(flops)
+    return flops, inverters
 
 
 def check_scan_enable(instances, drivers):
