@@ -28,7 +28,7 @@ out=build/dft/xcheck/$name
 mkdir -p "$out"
 
 # ---------------------------------------------------------------- file list
-# A case replaces the RTL file of the same name.
+# A case named xcheck_FILE.sv stands in for rtl/FILE.sv.
 python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' design.json \
   > "$out/rtl.f"
 if [ -n "$case_file" ]; then
