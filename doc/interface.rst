@@ -208,7 +208,8 @@ Command lanes
 =============
 
 Each command is one chunk released. Its 128 bits are laid out as in the
-following table. ``m_cmd*_tlast`` equals bit 113.
+following table. ``m_cmd*_tlast`` equals bit 113 while ``m_cmd*_tvalid`` is
+high, and is 0 while it is low.
 
 =========  ========  ===================================================
 Bits       Field     Meaning
@@ -545,8 +546,8 @@ The read-data register holds the result of the last completed read. It is not
 valid after a ring reset, while a read is pending, and after a core reset that
 ended a pending request. A write leaves it as it is. A read is therefore
 finished by fetch requests until one is accepted. A refused request has no
-effect and may be sent again. The data word of a refused read or fetch has no
-meaning.
+effect and may be sent again. The data word of a read or fetch response is 0
+while the read-data register is not valid.
 
 Register map
 ============

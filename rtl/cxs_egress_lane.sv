@@ -107,7 +107,7 @@ module cxs_egress_lane
   // ---------------------------------------------------------------- port
   assign m_tvalid = out_valid_q & ~rst;
   assign m_tdata  = out_data_q;
-  assign m_tlast  = out_data_q[CMD_LAST_BIT];
+  assign m_tlast  = out_data_q[CMD_LAST_BIT] & out_valid_q;
   assign room     = room_q & ~rst;
   assign evt_sent = sent_q;
 

@@ -102,7 +102,7 @@ module cxs_ring_node
       out_next[15:14] = accept ? KIND_ACCEPTED : KIND_REFUSED;
     end
     else if (respond_q & ~echo_data) begin
-      out_next = rdata_q;
+      out_next = rdata_valid_q ? rdata_q : '0;
     end
   end
 
