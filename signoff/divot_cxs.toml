@@ -42,3 +42,40 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["comp0_data[14]", "comp0_data[15]", "comp1_data[14]", "comp1_data[15]"]
+reason = "completion bits 15:14 are reserved and ignored by the interface specification"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.held", "u_core_reset.meta", "u_ring_node.u_core_reset.held", "u_ring_node.u_core_reset.meta"]
+modes  = ["func"]
+reason = "core reset pin, asserted at once and released through two flops in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.held", "u_ring_reset.meta"]
+modes  = ["func"]
+reason = "ring reset pin, asserted at once and released through two ring_clk flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.req_q", "u_registers.ack_q"]
+reason = "request and acknowledge of the four-phase register access handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.req_addr_q", "u_ring_node.req_we_q", "u_ring_node.req_wdata_q", "u_registers.ack_rdata"]
+reason = "address, data and read data are held stable while the request or acknowledge that qualifies them is up"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "a synchronizer's output asserts with the pin, so that ready and valid ports drop at once; every register behind it is cleared synchronously on the following edges while the reset is held, and release reaches them only through the two-flop synchronizer"
