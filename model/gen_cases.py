@@ -681,6 +681,21 @@ def run_collide():
         case.reg_check(ref.REG_ERR)
         case.reg_write(ref.REG_ERR, 0x3F)
 
+    # a burst of arms meets a stream of completions on the same register file
+    armed = list(range(0, 64, 2))
+    idle_slots = list(range(64, 94, 2))
+    words = []
+    for slot in armed:
+        words += [case.arm(slot, 1, coll, 1), case.chunk(1, slot, 1)]
+    for number in range(160):
+        case.comp(number & 1, idle_slots[number % len(idle_slots)], 0, coll, 1)
+    case.post(words)
+    for slot in armed:
+        case.comp(slot & 2 and 1, slot, 1, coll, 1)
+    case.drain()
+    case.idle(20)
+    case.reg_check(ref.REG_ERR)
+
     # both ports, same register file, different slots, every cycle
     slots = [140 + 2 * index for index in range(8)]
     for slot in slots:
@@ -912,11 +927,11 @@ def run_ring():
 
     # every bank holds work and one lane is stopped, so round-robin must
     # reach every bank within a few rounds, with and without priority
-    for arb in (0, 1):
+    for arb, prio in ((0, 1), (1, 0), (1, 1), (1, 2), (1, 3)):
         case.reg_write(ref.REG_ARB, arb)
         case.reg_write(ref.REG_CTRL, 0x0001)
         case.idle(20)
-        last = case.post([case.chunk(0, prio=2) for _ in range(64)])
+        last = case.post([case.chunk(0, prio=prio) for _ in range(64)])
         case.idle(40, after=last)
         case.lane_mode(LANE_STOPPED, lanes=2)
         case.fair(24)
