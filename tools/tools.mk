@@ -17,7 +17,7 @@ endef
 
 # ---------------------------------------------------------------- layout
 PNR              := laypnr
-PNR_HOOKS        :=
+PNR_HOOKS        := tools/pnr_hooks.tcl
 PNR_RUN           = FLOW_HOOKS='$(PNR_HOOKS)' $(PNR) -exit
 
 define run_pnr
