@@ -1,5 +1,5 @@
 # =============================================================================
-# Makefile : DIVOT-CXS synthesis and layout through global placement
+# Makefile : DIVOT-CXS synthesis and layout to GDS
 # =============================================================================
 
 SHELL       := /bin/bash
@@ -13,18 +13,20 @@ BUILD       := build
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_DIR  ?= /opt/signoff
+PYTHON_EXE   ?= python3
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR      := $(PLATFORM_DIR)/lef
 MACROS       := fakeram_256x128 fakeram7_256x32 fakeregfile_128x64
 
 # LVT first, so that it gives the units and the flops, then SLVT for the
 # paths that need it. The memories' typical views come last.
-cell_libs     = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
-                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
-                $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
-                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
-                $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
-CELL_LIBS    := $(call cell_libs,LVT) $(call cell_libs,SLVT)
+cell_libs     = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+CELL_LIBS      := $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS)
+FAST_CELL_LIBS := $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF)
 MACRO_LIBS   := $(MACROS:%=$(LIB_DIR)/%.lib)
 TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS    := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -37,18 +39,23 @@ SDC_FILES    := constraints/func.sdc constraints/shift.sdc constraints/environme
 SYN_DIR      := $(BUILD)/syn
 NETLIST      := $(SYN_DIR)/$(DESIGN_TOP).v
 
-export DESIGN_TOP RTL_FILES THREADS PLATFORM_DIR CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS SET_RC
+export DESIGN_TOP RTL_FILES THREADS PLATFORM_DIR CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS SET_RC
 export SDC SYN_DIR NETLIST
 
 include tools/tools.mk
 
 # ---------------------------------------------------------------- targets
-.PHONY: all synth floorplan place check check-cases flow-cases early eqcheck flow image congestion clean FORCE
+.PHONY: all synth floorplan place cts route final gds final-image eco shares-cases check check-cases flow-cases early eqcheck flow image congestion clean FORCE
 all: flow
 
 synth:     $(BUILD)/syn/$(DESIGN_TOP).v
 floorplan: $(BUILD)/fp/4_scan.odb
 place:     $(BUILD)/place/6_stitch.odb
+cts:       $(BUILD)/cts/7_cts.odb
+route:     $(BUILD)/route/8_route.odb
+final:     $(BUILD)/final/$(DESIGN_TOP).def $(BUILD)/final/$(DESIGN_TOP).gds $(BUILD)/final/clock_report.txt $(BUILD)/final/shares.pass
+gds:       $(BUILD)/final/$(DESIGN_TOP).gds
+final-image: $(BUILD)/final/layout.png
 check:     $(BUILD)/place/check.pass
 early:     $(BUILD)/signoff_early/pass
 eqcheck:   $(BUILD)/eqcheck/pass
@@ -66,7 +73,7 @@ define stamp
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 endef
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES) tools/tools.mk
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES) tools/tools.mk $(PNR_HOOKS)
 
 # ---------------------------------------------------------------- synthesis
 $(BUILD)/syn/inputs.sha256: FORCE
@@ -117,6 +124,70 @@ $(BUILD)/place/6_stitch.odb: $(BUILD)/place/6_stitch.sha256
 	$(call run_pnr,flow/scan_stitch.tcl,$(BUILD)/place/6_stitch.log)
 	grep -E '^(wns|tns)' $(BUILD)/place/6_stitch.log
 
+# ---------------------------------------------------------------- clock tree, routing and finish
+$(BUILD)/cts/7_cts.sha256: FORCE | $(BUILD)/place/6_stitch.odb
+	$(call stamp,$(BUILD)/place/6_stitch.odb flow/cts.tcl $(FLOW_COMMON))
+$(BUILD)/cts/7_cts.odb: $(BUILD)/cts/7_cts.sha256
+	$(call run_pnr,flow/cts.tcl,$(BUILD)/cts/7_cts.log)
+	grep -E '^(wns|tns)|^cts:' $(BUILD)/cts/7_cts.log
+
+$(BUILD)/route/8_route.sha256: FORCE | $(BUILD)/cts/7_cts.odb
+	$(call stamp,$(BUILD)/cts/7_cts.odb flow/route.tcl $(FLOW_COMMON))
+$(BUILD)/route/8_route.odb: $(BUILD)/route/8_route.sha256
+	$(call run_pnr,flow/route.tcl,$(BUILD)/route/8_route.log)
+	grep -E '^(wns|tns)|^route:' $(BUILD)/route/8_route.log
+
+$(BUILD)/final/inputs.sha256: FORCE | $(BUILD)/route/8_route.odb
+	$(call stamp,$(BUILD)/route/8_route.odb flow/final.tcl $(FLOW_COMMON))
+$(BUILD)/final/$(DESIGN_TOP).def: $(BUILD)/final/inputs.sha256
+	$(call run_pnr,flow/final.tcl,$(BUILD)/final/final.log)
+	grep -E '^(wns|tns)' $(BUILD)/final/final.log
+
+# The merge keeps the memories' LEF views, since the platform has no layout
+# for them
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+$(BUILD)/final/$(DESIGN_TOP).gds: $(BUILD)/final/$(DESIGN_TOP).def flow/gds.py
+	GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_DEF=$< GDS_OUT=$@ \
+	    GDS_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' GDS_CELLS='$(GDS_CELLS)' GDS_ALLOW_EMPTY='fake.*' \
+	    $(PYTHON_EXE) flow/gds.py > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+	tail -1 $(BUILD)/final/gds.log
+
+$(BUILD)/final/layout.png: $(BUILD)/final/$(DESIGN_TOP).def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ \
+	    openroad -no_init -exit flow/image.tcl > $(BUILD)/final/image.log 2>&1
+
+# Clock arrival by flop group and memory pin, and the hold and SLVT shares,
+# on the routed design
+$(BUILD)/final/clock_report.txt: $(BUILD)/final/$(DESIGN_TOP).def scripts/clock_report.tcl
+	CLOCK_DB=$(BUILD)/final/$(DESIGN_TOP).odb CLOCK_REPORT=$@.new $(call run_pnr,scripts/clock_report.tcl,$(BUILD)/final/clock_report.log)
+	mv $@.new $@
+	grep '^clk at' $@
+
+$(BUILD)/final/shares.pass: $(BUILD)/final/$(DESIGN_TOP).def scripts/cell_shares.tcl
+	rm -f $@
+	SHARES_DB=$(BUILD)/final/$(DESIGN_TOP).odb SHARES_HOLD_LIST=$(BUILD)/route/hold_cells.txt \
+	    $(call run_pnr,scripts/cell_shares.tcl,$(BUILD)/final/shares.log)
+	grep '^shares:' $(BUILD)/final/shares.log
+	touch $@
+
+# Each case spoils the inputs of the share check, which must fail on it
+shares-cases: $(BUILD)/final/$(DESIGN_TOP).def
+	@for case in tests/cases/shares_*.tcl tests/cases/shares_*.txt; do \
+	    name=$$(basename $$case); \
+	    list=$(BUILD)/route/hold_cells.txt; extra=; \
+	    case $$case in *.txt) list=$$case ;; *) extra="SHARES_CASE=$$case" ;; esac; \
+	    if env SHARES_DB=$(BUILD)/final/$(DESIGN_TOP).odb SHARES_HOLD_LIST=$$list $$extra \
+	        $(PNR_RUN) scripts/cell_shares.tcl > $(BUILD)/final/$$name.log 2>&1; then \
+	        echo "$$name: the share check passed a bad input"; exit 1; \
+	    fi; \
+	    grep -m1 -E 'shares: .*(FAIL|not in the design)' $(BUILD)/final/$$name.log || { echo "$$name: no failure found"; tail -5 $(BUILD)/final/$$name.log; exit 1; }; \
+	done
+
+# Run by hand on a routed design that misses by a few picoseconds
+eco: $(BUILD)/route/8_route.odb
+	$(call run_pnr,flow/eco.tcl,$(BUILD)/route/9_eco.log)
+	grep -E '^eco |^(wns|tns|worst slack)' $(BUILD)/route/9_eco.log
+
 # ---------------------------------------------------------------- checks
 $(BUILD)/place/check.sha256: FORCE | $(BUILD)/place/6_stitch.odb
 	$(call stamp,$(BUILD)/place/6_stitch.odb scripts/check_floorplan.tcl flow/settings.tcl signoff/$(DESIGN_TOP).limits.toml)
@@ -141,7 +212,7 @@ check-cases: $(BUILD)/place/6_stitch.odb
 # must stop with the expected message
 define flow_case
 	@rm -rf $(BUILD)/cases/$(1) && mkdir -p $(BUILD)/cases/$(1)/fp
-	@cp $(BUILD)/fp/4_scan.odb $(BUILD)/cases/$(1)/fp/
+	@cp $(BUILD)/fp/2_tapcell.odb $(BUILD)/fp/4_scan.odb $(BUILD)/cases/$(1)/fp/
 	@if FLOW_BUILD=$(BUILD)/cases/$(1) $(3) $(PNR_RUN) flow/$(2).tcl > $(BUILD)/cases/$(1).log 2>&1; then \
 	    echo "$(1): the flow passed a bad input"; exit 1; \
 	fi
@@ -153,6 +224,7 @@ flow-cases: $(BUILD)/fp/4_scan.odb
 	$(call flow_case,unclocked_register,floorplan,SDC=tests/cases/flow_unclocked_register.sdc,constraints: unconstrained)
 	$(call flow_case,macro_overlap,place,FLOW_CASE=tests/cases/flow_macro_overlap.tcl,macros: .* overlaps)
 	$(call flow_case,open_supply,place,FLOW_CASE=tests/cases/flow_open_supply.tcl,supplies: )
+	$(call flow_case,strap_offset,pdn,FLOW_CASE=tests/cases/flow_strap_offset.tcl,pdn: .*PDN-0252)
 
 $(BUILD)/signoff_early/pass: $(BUILD)/place/6_stitch.odb
 	rm -f $@
@@ -176,4 +248,4 @@ $(BUILD)/place/layout.png: $(BUILD)/place/6_stitch.odb flow/image.tcl
 	    openroad -no_init -exit flow/image.tcl > $(BUILD)/place/image.log 2>&1
 
 clean:
-	rm -rf $(BUILD)/syn $(BUILD)/fp $(BUILD)/place $(BUILD)/eqcheck $(BUILD)/signoff_early
+	rm -rf $(BUILD)/syn $(BUILD)/fp $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/eqcheck $(BUILD)/signoff_early

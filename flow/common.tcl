@@ -8,13 +8,31 @@ set_thread_count $::env(THREADS)
 # Stage files go below build/, or below the folder of a test case
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
 
+# Stages behind the clock tree set this before they load the design, so that
+# the port budgets of the SDC follow the tree
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+}
+
 # ---------------------------------------------------------------- libraries
-proc read_libraries {} {
+# From the clock tree on, a stage loads both corners: SS for setup and FF for
+# hold. The memories have only their typical views, which serve both.
+proc read_libraries {{corners 0}} {
     foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
         read_lef $lef
     }
+    if {!$corners} {
+        foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners $::setup_corner $::hold_corner
     foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
-        read_liberty $lib
+        read_liberty -corner $::setup_corner $lib
+    }
+    foreach lib [concat $::env(FAST_CELL_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty -corner $::hold_corner $lib
     }
 }
 
@@ -28,6 +46,20 @@ proc read_constraints {} {
         error "constraints: $found"
     }
     source $::env(PLATFORM_DIR)/setRC.tcl
+    if {$::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+        set_wire_rc -clock -layer $::clock_estimate_layer
+    }
+}
+
+# Input bits that the RTL never reads have no load. Once the port delays
+# count from a register's clock pin, the timer lists them as unconstrained
+# endpoints, though no path ends there.
+proc unloaded_input {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} { return 0 }
+    set net [$bterm getNet]
+    expr {$net eq "NULL" || [llength [$net getITerms]] == 0}
 }
 
 # Scan inputs are open from the swap until the chains are stitched, so those
@@ -39,6 +71,7 @@ proc check_endpoints {{open_pins {}}} {
         set line [string trim $line]
         if {$line eq "" || [regexp {^Warning: There are [0-9]+ unconstrained endpoints} $line]} continue
         if {$open_pins ne "" && [string match $open_pins $line]} continue
+        if {[unloaded_input $line]} continue
         lappend faults $line
     }
     if {[llength $faults]} {
@@ -96,9 +129,33 @@ proc check_supplies {} {
     check_power_grid -net VSS
 }
 
+# ---------------------------------------------------------------- timing by corner
+# Worst setup and hold slack, and total negative slack, of each group at each
+# corner, to the log and to a report
+proc report_corners {path} {
+    file mkdir [file dirname $path]
+    set text ""
+    foreach corner [list $::setup_corner $::hold_corner] {
+        foreach side {max min} {
+            with_output_to_variable part {
+                report_checks -path_delay $side -corner $corner -group_path_count 1 -endpoint_path_count 1 -format end -digits 1
+            }
+            append text "corner $corner $side\n$part\n"
+        }
+    }
+    report_wns
+    report_tns
+    report_wns -min
+    report_tns -min
+    set file [open $path w]
+    puts $file $text
+    close $file
+    puts $text
+}
+
 # ---------------------------------------------------------------- stage files
-proc load_stage {path} {
-    read_libraries
+proc load_stage {path {corners 0}} {
+    read_libraries $corners
     read_db $path
     if {[info exists ::env(FLOW_CASE)]} {
         source $::env(FLOW_CASE)

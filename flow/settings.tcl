@@ -62,18 +62,32 @@ set pin_layer_vertical   M5
 set tap_distance        25.0
 
 # ---------------------------------------------------------------- power grid
-set followpin_width     0.018
-set strap_layer          M9
-set strap_width         0.40
-set strap_pitch         7.20
-set strap_offset        1.00
-set macro_grid_halo     0.05
+# M9 straps run north and south over the whole die and are the block's supply
+# pins. Each M8 strap is centred on a rail of its own net and is narrower than
+# the gap to the rails of the other net, so that the other net's stacks from
+# M2 to M9 pass beside it. The M8 pitch is a whole number of row pairs.
+set followpin_width      0.018
+set strap_layers         {M8 M9}
+set m9_strap_width       1.20
+set m9_strap_pitch       7.20
+set m9_strap_offset      1.00
+set m8_strap_width       0.32
+set m8_strap_pitch       14.58
+set m8_strap_offset      0.0
+set m8_m9_cut_pitch      0.114
+set macro_grid_halo      0.05
 
 # ---------------------------------------------------------------- routing
 # Signals may use M1 to M7. M1 holds the cell pins and rails, so routes start
-# on M2, and clock trunks keep to the wider upper layers.
+# on M2. The clock layers bind the trunk only, the nets that reach no register
+# or memory pin; the leaf nets take the signal layers.
 set signal_layers       M2-M7
-set clock_layers        M4-M7
+set clock_layers        M5-M7
+
+# ---------------------------------------------------------------- routing stage
+# Setup miss (ps) at global route beyond which detailed routing is not started
+set route_setup_stop    30
+set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # ---------------------------------------------------------------- placement
 set place_density       0.62
@@ -82,8 +96,32 @@ set place_density       0.62
 # netlist, and the smallest drive strengths crowd the pins
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
-# Share of the standard cells, in percent, that may be SLVT
+# Share of the standard cells, in percent, that may be SLVT, and share of the
+# standard-cell area that hold buffers must stay under
 set slvt_share_max      28.0
+set hold_share_max      10.0
+
+# ---------------------------------------------------------------- corners
+set setup_corner        ss
+set hold_corner         ff
+
+# ---------------------------------------------------------------- clock tree
+# Clock wires are estimated on M5, where the trunk runs. The platform's mean
+# over all layers has nearly three times the resistance.
+# SLVT tree cells take about a sixth off the insertion delay.
+set clock_estimate_layer M5
+set cts_root_buffer     BUFx16f_ASAP7_75t_SL
+set cts_buffers         {BUFx12f_ASAP7_75t_SL}
+set clock_gate_pattern  ICG*
+set macro_clock_buffer  BUFx4f_ASAP7_75t_SL
+set cts_max_skew        50
+set macro_clock_pins    {clk wclk rclk}
+
+# Options of the layout tool's own for the tree builder, set by its hooks
+set cts_tool_options    {}
+
+# Hold is repaired at FF to this margin (ps), in both modes
+set hold_margin         10
 
 # ---------------------------------------------------------------- scan
 set scan_chains_clk     8

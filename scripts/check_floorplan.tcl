@@ -192,7 +192,9 @@ set tech [[ord::get_db] getTech]
 proc level {name} { [[[ord::get_db] getTech] findLayer $name] getRoutingLevel }
 lassign [split $signal_layers -] low high
 if {[level $high] > [level $top_layer]} { lappend faults "signals reach $high, above $top_layer" }
-if {[level $strap_layer] > [level $top_supply_layer]} { lappend faults "straps on $strap_layer, above $top_supply_layer" }
+foreach layer $strap_layers {
+    if {[level $layer] > [level $top_supply_layer]} { lappend faults "straps on $layer, above $top_supply_layer" }
+}
 foreach bterm [$block getBTerms] {
     set top [expr {[$bterm getSigType] in {POWER GROUND} ? $top_supply_layer : $top_layer}]
     foreach bpin [$bterm getBPins] {
@@ -210,7 +212,7 @@ foreach net [$block getNets] {
                 # Stacked vias carry small fill patches on the layers they pass
                 if {[$wire isVia] || [$wire getWireShapeType] eq "DRCFILL"} continue
                 set layer [[$wire getTechLayer] getName]
-                if {$layer ni [list M1 M2 $strap_layer]} {
+                if {$layer ni [concat M1 M2 $strap_layers]} {
                     lappend faults "[$net getName] has a strap on $layer"
                 }
             }
@@ -219,7 +221,7 @@ foreach net [$block getNets] {
         lappend faults "[$net getName] is routed before the router runs"
     }
 }
-result layers [lsort -unique $faults] "signals $signal_layers, straps $strap_layer, limits $top_layer and $top_supply_layer"
+result layers [lsort -unique $faults] "signals $signal_layers, straps [join $strap_layers {, }], limits $top_layer and $top_supply_layer"
 
 # ---------------------------------------------------------------- scan chains
 # Each chain runs from scan_in[k] through the SI pins to scan_out[k] on one
