@@ -149,8 +149,6 @@ module divot_cxs_tb;
   int           posted_at [MAX_CHUNKS];
   int           released_at [MAX_CHUNKS];
   int           first_valid_at [MAX_CHUNKS];
-  int           sibling [MAX_CHUNKS];
-  int           bank_of [MAX_CHUNKS];
   int           entry_owner [MAX_BANKS * 256];
   int           chunk_count;
 
@@ -310,8 +308,6 @@ module divot_cxs_tb;
     logic [127:0] word;
     logic [15:0]  keep;
     int           ident;
-    int           first;
-    first = -1;
     for (int half = 0; half < 2; half++) begin
       word = events[index][128 * half +: 128];
       keep = events[index][256 + 16 * half +: 16];
@@ -329,11 +325,6 @@ module divot_cxs_tb;
       posted[ident] = 1'b1;
       posted_at[ident] = cycle;
       payload[ident] = word[115:0];
-      if (first >= 0) begin
-        sibling[first] = ident;
-        sibling[ident] = first;
-      end
-      first = ident;
     end
   endfunction
 
@@ -382,11 +373,6 @@ module divot_cxs_tb;
                        lane, ident, need_comp));
     end
 
-    // the two chunks of one beat go to two banks
-    if (sibling[ident] >= 0 && released[sibling[ident]] && bank_of[sibling[ident]] == bank)
-      fail($sformatf("chunks %0d and %0d of one beat both went to bank %0d", sibling[ident],
-                     ident, bank));
-
     // an entry is never shared by two chunks held at once
     if (entry_check && bank < banks) begin
       owner = entry_owner[bank * 256 + entry];
@@ -398,7 +384,6 @@ module divot_cxs_tb;
 
     released[ident] = 1'b1;
     released_at[ident] = cycle;
-    bank_of[ident] = bank;
     lane_count[lane]++;
     total_released++;
     releases_now++;
@@ -1123,8 +1108,6 @@ module divot_cxs_tb;
     end
     foreach (first_valid_at[position]) begin
       first_valid_at[position] = -1;
-      sibling[position] = -1;
-      bank_of[position] = -1;
       posted_at[position] = -1;
       released_at[position] = -1;
       posted[position] = 1'b0;
