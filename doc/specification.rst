@@ -17,13 +17,13 @@ DIVOT-CXS is the collective-aware transmit scheduler of one network port of an
 AI cluster NIC. The host queue engine posts chunk descriptors and step arms,
 the receive pipeline reports chunks completed by the peers, and the block sends
 each chunk of step k to the transmit DMA once its peer has completed step k-1.
-The block is implemented flat in ASAP7 as one level, ``divot_cxs``, with 18
-SRAM macros. Everything seen at its ports and registers is specified in the
+The block is implemented flat in ASAP7 as one level, ``divot_cxs``, with 14
+SRAM macros at its bank count of 6. Everything seen at its ports and registers is specified in the
 DIVOT-CXS interface document, and the bank pipeline in the descriptor bank
 engine document.
 
-The main figures are given in the following table. Figures marked (est.) are
-estimates that the first synthesis and placement will replace.
+The main figures are given in the following table. The cell counts and the
+outline come from the placement at six banks (run record ``six_banks.rst``).
 
 ==============================  ================================================
 Figure                          Value
@@ -31,16 +31,17 @@ Figure                          Value
 Core clock ``clk``              0.9 GHz (1.111 ns) at SS, 0.63 V, 100 C
 Ring clock ``ring_clk``         250 MHz (4.0 ns), asynchronous to ``clk``
 Scan shift                      100 MHz on both clocks
-Banks (``BANKS``)               8, allowed 6 to 10
-Capacity                        256 chunks a bank, 2,048 at 8 banks
+Banks (``BANKS``)               6, allowed 6 to 10
+Capacity                        256 chunks a bank, 1,536 at 6 banks
 Slots                           256 in flight, across up to 32 collectives
 Intake rate                     2 descriptors a cycle
 Release rate                    2 commands a cycle, sustained
 Completion to release           at most 9 cycles without contention
-Macros                          18 (8 + 8 + 2 at 8 banks)
-Standard cells                  about 51,000, of which about 21,000 flip-flops
-                                (est.)
-Core outline                    about 298 x 149 um at 56% (est.)
+Macros                          14 (6 + 6 + 2)
+Standard cells                  89,914 after synthesis, of which 16,639
+                                flip-flops, 12,182 um2
+Core outline                    288.36 x 144.18 um, 56% at the start of
+                                placement
 ==============================  ================================================
 
 Normal operation
@@ -212,8 +213,8 @@ resets.
 Clock gates
 -----------
 
-Eleven clock gates (the kit cell ``ICGx2_ASAP7_75t_L`` behind
-``cxs_clock_gate``) gate the eight bank engines, the intake and the two egress
+Nine clock gates (the kit cell ``ICGx2_ASAP7_75t_L`` behind
+``cxs_clock_gate``) gate the six bank engines, the intake and the two egress
 lanes. The test pin of every gate is driven by ``scan_en``, so shift runs
 ungated and capture exercises the functional enables.
 
@@ -279,8 +280,8 @@ rests on them is an estimate and carries the 10% derate of the sign-off rules.
 ========================  ===========  =====  =============  ========  ===========
 Macro                     Use          Count  Size (um)      Ports     Pins
 ========================  ===========  =====  =============  ========  ===========
-``fakeram_256x128``       descriptors  8      16.72 x 84.00  1RW       west, M4
-``fakeram7_256x32``       wait lists   8      8.36 x 42.00   1RW       west, M4
+``fakeram_256x128``       descriptors  6      16.72 x 84.00  1RW       west, M4
+``fakeram7_256x32``       wait lists   6      8.36 x 42.00   1RW       west, M4
 ``fakeregfile_128x64``    scoreboard   2      8.36 x 33.60   1R1W      west, M4
 ========================  ===========  =====  =============  ========  ===========
 
