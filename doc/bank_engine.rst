@@ -14,9 +14,9 @@ Each descriptor bank (``cxs_bank``) holds up to 256 chunks. A chunk that is
 ready on arrival joins the bank's ready list, and any other chunk is pushed on
 the stack of the slot and generation (s, g) that it waits on. A wakeup (s, g)
 marks that stack as woken, and the walker later takes the whole stack and reads
-it out one entry at a time into a two-entry release queue, whose head is the
+it out one entry at a time into a four-entry release queue, whose head is the
 bank's release port. The walker serves the ready list and the woken stacks in
-round-robin order.
+turn, and the ready list can take two deliveries in a row.
 
 The bank decides alone. A wakeup costs no memory access unless the bank holds
 a stack for it, and every wakeup is applied in the cycle after it arrives,
@@ -61,7 +61,7 @@ Wait word of slot s     256 x 32 memory             {head1, count1, head0, count
                                                     count is the stack length less one
 Entry register          flip-flops                  one chunk and its entry                     
 Ready tail              flip-flops                  newest ready chunk and its entry
-Release queue           flip-flops                  two chunks with their entries
+Release queue           flip-flops                  four chunks with their entries
 Held wait write         flip-flops                  slot and wait word of a deferred write
 Free entries            flip-flops and memory       released entry, free queue (6), never-used
                                                     counter, linked free list
@@ -214,8 +214,12 @@ never share a cycle, because they share the port.
 The walker has three sources: the ready list, the stack that it is walking
 and the woken stacks not yet taken. It issues at most one delivery a cycle
 into the release queue, either a descriptor memory read or a move of the ready
-tail. It alternates between the ready list and the stack walk when both have
-work.
+tail. When both the ready list and the stack walk have work, the ready list
+takes at most two deliveries before the walk takes one, so a walk is served at
+least every third delivery. A move of the ready tail needs no descriptor port
+cycle, while a tail that waits is written to memory when the next ready chunk
+arrives and read back later. Serving the ready list twice in a row moves more
+tails and leaves those port cycles to the walk.
 
 ==============  =================================================================
 Source          Delivery
@@ -227,8 +231,9 @@ Stack head      read at the head from the take's read data, in the cycle
                 after the take
 ==============  =================================================================
 
-A walk reads its next entry two cycles after the previous one, because the
-link is registered. The ready list follows the same rule.
+A list can read its next entry in the cycle after the previous read, because
+the link in the returning read data drives the descriptor address. The link is
+also registered for a later read.
 
 7.2 Take
 --------
@@ -254,11 +259,19 @@ no latency to an uncontended wakeup.
 7.4 Release queue
 -----------------
 
-The release queue holds two chunks. Its head drives ``rel_valid``,
-``rel_prio`` and ``rel_data``. A delivery goes straight into the head when the
-head is empty or popped in its arrival cycle and the second place is empty. The
-walker starts a delivery only if the queue, counting a read in flight, has room
-without counting the pop of the same cycle.
+The release queue holds four chunks. Its head drives ``rel_valid``,
+``rel_prio`` and ``rel_data``. A delivery goes into the first place left empty
+after the pop of its arrival cycle, which is the head when the queue is empty or
+holds only the popped head. The walker starts a delivery only if the queue,
+counting a read in flight, has room without counting the pop of the same cycle.
+The pop arrives late from the crossbar, so in each place it only selects
+between the shifted and the held value.
+
+Four places are needed when few banks release. The crossbar can pop one bank in
+consecutive cycles, and a bank that also takes an append every second cycle
+refills about one place in two cycles, because the appends and the walker share
+its descriptor port. With two places such a bank ran dry after two pops in a
+row.
 
 8 Free entries
 ==============
@@ -314,10 +327,9 @@ Priority  Access                 Address
 
 A bank accepts one append every two cycles and each append writes at most once,
 so appends take at most every second cycle on average, with at most two
-writes in a row. The walker reads any list at most every second cycle. When
-both have work the port alternates read and write phases, and a phase that
-its owner leaves idle goes to the other side, so the walker does not wait for a
-read phase when no append writes.
+writes in a row. The walker can read in every cycle that no append writes. A
+bank that takes an append every second cycle can therefore still release one
+chunk every second cycle, as long as its ready chunks leave by tail moves.
 
 10 Cycle plan
 =============
@@ -342,8 +354,9 @@ Figure                                   Value
 =======================================  =======================================
 Wakeup to ``rel_valid``, no contention   4 cycles (n to n+4), in every phase
 Same with an append write in n+2         5 cycles
-Release rate of one bank, one list       one every two cycles
-Release rate of one bank, two lists      up to one a cycle
+Release rate of one bank                 up to one a cycle
+Release rate with an append every two    one every two cycles
+cycles
 Append rate                              one every two cycles, with releases
 Capacity                                 256 chunks in memory, entry register,
                                          ready tail and release queue together

@@ -83,8 +83,8 @@ and the test or run that covers it. Testbench runs are named by their
      - Four busy banks with one release register each and a read phase
        every other cycle granted 2, 2, 2, 0, or 1.5 releases a cycle.
      - serious
-     - A two-entry release queue per bank, loaded straight into its head
-       when empty.
+     - A four-entry release queue per bank, loaded straight into its head
+       when empty (DR-29).
      - ``workload``: backlog in about half the banks, ``FIGURE
        releases_per_cycle`` at least 2.0.
    * - DR-7 Egress lane with a registered ``tready``
@@ -319,6 +319,35 @@ specification and the interface document.
        from the synthesized area at RTL freeze, and the specification
        carries the higher estimate.
      - Trial synthesis report (planned).
+
+Found by the testbench
+======================
+
+The faults in the following table were found by runs of the top-level
+testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 30 8 27 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-29 Appends saturate the descriptor port of the only releasing banks
+     - In the workload run banks 4 and 5 are full, so the intake sends every
+       append to banks 0 to 3, the only banks that release. Each takes an
+       append about every second cycle and must release a chunk every second
+       cycle, and its descriptor port is busy in nearly every cycle. A bank
+       popped in two cycles in a row emptied its two-entry queue, and a ready
+       chunk written behind the tail cost a write and a read. The run gave
+       1.949 releases a cycle.
+     - serious
+     - A four-entry release queue, the link in the read data driving the
+       next descriptor address, and up to two ready-list deliveries in a row
+       while a walk waits, so that more ready chunks leave by a tail move.
+     - ``workload``: ``FIGURE releases_per_cycle`` at least 2.0.
 
 Testbench cases from the model
 ==============================

@@ -131,9 +131,9 @@ flip-flops: the generation of the last wakeup seen, whether any wakeup was
 seen, and for each generation whether a stack exists and whether it has been
 woken and waits for the walker. A chunk that waits on (s, g) is ready if the
 last wakeup seen is (s, g), and otherwise goes on the stack of (s, g). The
-walker takes woken stacks and the ready list in round-robin order and fills a
-two-entry release queue, whose head is offered to the crossbar. The engine is
-specified in the descriptor bank engine document.
+walker takes woken stacks and the ready list in turn, the ready list at most
+twice in a row, and fills a four-entry release queue, whose head is offered to
+the crossbar. The engine is specified in the descriptor bank engine document.
 
 Two rules of the bank close races that the plain stack rule leaves open. The
 entry register tests its chunk from its first cycle and keeps a ready result,

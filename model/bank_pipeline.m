@@ -24,6 +24,8 @@ const
   FQ_CAP   : 2;
   SPILL_AT : 2;
   QUIET    : 4;
+  RQ_CAP   : 4;
+  RL_BURST : 2;
 
 type
   slot_t   : 0 .. SLOTS - 1;
@@ -98,14 +100,14 @@ var
   sw_count : count_t;
   sw_ptr   : entry_t;
   sw_wait  : boolean;
-  rr       : boolean;
+  rl_run   : 0 .. RL_BURST;
   rd_v     : boolean;
   rd_rl    : boolean;
   rd_entry : entry_t;
   cand_v   : boolean;
   cand_slot : slot_t;
   cand_gen : gen_t;
-  rq       : array [0 .. 1] of place_t;
+  rq       : array [0 .. RQ_CAP - 1] of place_t;
 
   -- free entries
   rf_v     : boolean;
@@ -143,12 +145,13 @@ begin
   return n;
 end;
 
-function rq_count() : 0 .. 2;
-var n : 0 .. 2;
+function rq_count() : 0 .. RQ_CAP;
+var n : 0 .. RQ_CAP;
 begin
   n := 0;
-  if rq[0].v then n := n + 1; endif;
-  if rq[1].v then n := n + 1; endif;
+  for i : 0 .. RQ_CAP - 1 do
+    if rq[i].v then n := n + 1; endif;
+  endfor;
   return n;
 end;
 
@@ -191,12 +194,13 @@ begin
   tk_v := false;
   sw_count := 0;
   sw_wait := false;
-  rr := false;
+  rl_run := 0;
   rd_v := false;
   rd_rl := false;
   cand_v := false;
-  rq[0].v := false;
-  rq[1].v := false;
+  for i : 0 .. RQ_CAP - 1 do
+    rq[i].v := false;
+  endfor;
   rf_v := false;
   for i : fq_t do
     fq[i].v := false;
@@ -259,6 +263,7 @@ var
   old_rq0_entry : entry_t;
   nw_slot    : slot_t;
   avail      : boolean;
+  placed     : boolean;
 begin
   moved := false;
 
@@ -311,7 +316,7 @@ begin
 
   -- walker deliveries
   port_free := !p_v & !(ready & t_v);
-  rq_room := rq_count() + b2i(rd_v) < 2;
+  rq_room := rq_count() + b2i(rd_v) < RQ_CAP;
   reserve := fq_count() + b2i(rf_v) + b2i(pp_v) + rq_count() + b2i(rd_v);
   head_read := false;
   rl_read := false;
@@ -328,10 +333,11 @@ begin
   if tk_v & port_free & rq_room & reserve < FQ_CAP then
     head_read := true;
   elsif !tk_v & rq_room & reserve < FQ_CAP then
-    rl_any := (rl_count > 0 & !(rd_v & rd_rl) & port_free) |
+    -- a list whose read returns this cycle reads again from the returned link
+    rl_any := (rl_count > 0 & port_free) |
               (rl_count = 0 & t_v & !rd_v);
-    sw_any := sw_count > 0 & !sw_wait & port_free;
-    pick_rl := rl_any & (!sw_any | !rr);
+    sw_any := sw_count > 0 & port_free;
+    pick_rl := rl_any & (!sw_any | rl_run < RL_BURST);
     if pick_rl then
       if rl_count > 0 then
         rl_read := true;
@@ -434,7 +440,7 @@ begin
     rd_rl := true;
     rd_entry := rh;
     rl_count := rl_count - 1;
-    rr := true;
+    if rl_run < RL_BURST then rl_run := rl_run + 1; endif;
     moved := true;
   endif;
   if sw_read then
@@ -443,11 +449,11 @@ begin
     rd_entry := sw_ptr;
     sw_count := sw_count - 1;
     sw_wait := true;
-    rr := false;
+    rl_run := 0;
     moved := true;
   endif;
   if t_move then
-    rr := true;
+    if rl_run < RL_BURST then rl_run := rl_run + 1; endif;
     moved := true;
   endif;
   if pop_issue then
@@ -459,21 +465,23 @@ begin
   -- release queue
   if pop then
     old_rq0_entry := rq[0].entry;
-    rq[0] := rq[1];
-    undefine rq[1];
-    rq[1].v := false;
+    for i : 0 .. RQ_CAP - 2 do
+      rq[i] := rq[i + 1];
+    endfor;
+    undefine rq[RQ_CAP - 1];
+    rq[RQ_CAP - 1].v := false;
   endif;
   if in_v then
-    if !rq[0].v then
-      rq[0].v := true;
-      rq[0].id := in_id;
-      rq[0].entry := in_entry;
-    else
-      assert !rq[1].v "release queue overflow";
-      rq[1].v := true;
-      rq[1].id := in_id;
-      rq[1].entry := in_entry;
-    endif;
+    assert !rq[RQ_CAP - 1].v "release queue overflow";
+    placed := false;
+    for i : 0 .. RQ_CAP - 1 do
+      if !rq[i].v & !placed then
+        rq[i].v := true;
+        rq[i].id := in_id;
+        rq[i].entry := in_entry;
+        placed := true;
+      endif;
+    endfor;
   endif;
 
   -- push write of the chunk committed in the cycle before
@@ -799,8 +807,9 @@ begin
   if rd_v then
     k := k + in_reg(true, rd_entry, d_id[rd_entry], x, c);
   endif;
-  k := k + in_reg(rq[0].v, rq[0].entry, rq[0].id, x, c);
-  k := k + in_reg(rq[1].v, rq[1].entry, rq[1].id, x, c);
+  for i : 0 .. RQ_CAP - 1 do
+    k := k + in_reg(rq[i].v, rq[i].entry, rq[i].id, x, c);
+  endfor;
   -- ready list
   if rd_v & rd_rl then
     k := k + in_list(d_link[rd_entry], rl_count, x, c);

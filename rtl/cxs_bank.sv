@@ -32,7 +32,9 @@ module cxs_bank
   output logic [8:0]           free_count
 );
 
-  localparam int FREE_QUEUE = 6;
+  localparam int FREE_QUEUE    = 6;
+  localparam int RELEASE_QUEUE = 4;
+  localparam int READY_BURST   = 2;
 
   // ---------------------------------------------------------------- engine clock gate
   logic gated_clk;
@@ -95,13 +97,13 @@ module cxs_bank
   logic [8:0]           walk_count;
   logic [ENTRY_W-1:0]   walk_pointer;
   logic                 walk_wait;
-  logic                 turn_stack;
+  logic [1:0]           ready_streak;
   logic                 read_valid;
   logic                 read_ready_list;
   logic [ENTRY_W-1:0]   read_entry;
 
-  logic                 queue_valid [2];
-  logic [RELEASE_W-1:0] queue_data [2];
+  logic                 queue_valid [RELEASE_QUEUE];
+  logic [RELEASE_W-1:0] queue_data [RELEASE_QUEUE];
 
   // ---------------------------------------------------------------- memories
   logic                 desc_ce;
@@ -251,7 +253,7 @@ module cxs_bank
   // ---------------------------------------------------------------- walker deliveries
   logic       tail_write;
   logic       port_free;
-  logic [1:0] queue_count;
+  logic [2:0] queue_count;
   logic       queue_room;
   logic [4:0] reserve;
   logic       reserve_room;
@@ -263,21 +265,33 @@ module cxs_bank
   logic       ready_read;
   logic       walk_read;
   logic       tail_move;
+  logic       ready_link_live;
+  logic       walk_link_live;
 
   assign tail_write   = ready && tail_valid && !tail_move;
   assign port_free    = !push_pending && !(ready && tail_valid);
-  assign queue_count  = 2'(queue_valid[0]) + 2'(queue_valid[1]);
-  assign queue_room   = (3'(queue_count) + 3'(read_valid)) < 3'd2;
+  always_comb begin
+    queue_count = '0;
+    for (int i = 0; i < RELEASE_QUEUE; i++) begin
+      queue_count = queue_count + 3'(queue_valid[i]);
+    end
+  end
+
+  assign queue_room   = (queue_count + 3'(read_valid)) < 3'(RELEASE_QUEUE);
   assign reserve      = 5'(free_pending) + 5'(queue_count) + 5'(read_valid);
   assign reserve_room = reserve < 5'(FREE_QUEUE);
 
   assign head_read  = take_pending && port_free && queue_room && reserve_room;
 
-  assign ready_any  = ((ready_count != '0) && !(read_valid && read_ready_list) && port_free)
+  // read data returning for each list
+  assign ready_link_live = read_valid && read_ready_list;
+  assign walk_link_live  = read_valid && !read_ready_list;
+
+  assign ready_any  = ((ready_count != '0) && port_free)
                    || ((ready_count == '0) && tail_valid && !read_valid);
-  assign walk_any   = (walk_count != '0) && !walk_wait && port_free;
+  assign walk_any   = (walk_count != '0) && port_free;
   assign deliver_ok = !take_pending && queue_room && reserve_room;
-  assign pick_ready = ready_any && (!walk_any || !turn_stack);
+  assign pick_ready = ready_any && (!walk_any || (ready_streak < 2'(READY_BURST)));
   assign ready_read = deliver_ok && pick_ready && (ready_count != '0);
   assign tail_move  = deliver_ok && pick_ready && (ready_count == '0);
   assign walk_read  = deliver_ok && !pick_ready && walk_any;
@@ -325,6 +339,11 @@ module cxs_bank
   // ---------------------------------------------------------------- descriptor memory port
   logic [ENTRY_W-1:0] desc_addr_early;
   logic [ENTRY_W-1:0] desc_link;
+  logic [ENTRY_W-1:0] read_link;
+  logic               link_read;
+
+  assign read_link = desc_rd[PAYLOAD_W +: ENTRY_W];
+  assign link_read = (ready_read && ready_link_live) || (walk_read && walk_link_live);
 
   always_comb begin
     if (push_pending) begin
@@ -357,8 +376,20 @@ module cxs_bank
     end
   end
 
-  // The take head arrives late from the wait-list memory, so it enters the address mux last
-  assign desc_addr = head_read ? take_head : desc_addr_early;
+  // The take head and a returning link arrive late from the memories, so they enter the
+  // address mux last. A take and a delivery never share a cycle.
+  always_comb begin
+    if (head_read) begin
+      desc_addr = take_head;
+    end
+    else if (link_read) begin
+      desc_addr = read_link;
+    end
+    else begin
+      desc_addr = desc_addr_early;
+    end
+  end
+
   assign desc_ce   = push_pending || tail_write || head_read || ready_read || walk_read || pop_issue || spill;
   assign desc_we   = push_pending || tail_write || spill;
   assign desc_wd   = {4'b0, desc_link, push_pending ? entry_payload : tail_payload};
@@ -426,8 +457,8 @@ module cxs_bank
     if (tail_write && (ready_count == '0)) begin
       ready_head <= tail_entry;
     end
-    else if (read_valid && read_ready_list && (ready_count != '0)) begin
-      ready_head <= desc_rd[PAYLOAD_W +: ENTRY_W];
+    else if (ready_link_live && (ready_count != '0)) begin
+      ready_head <= read_link;
     end
   end
 
@@ -437,7 +468,7 @@ module cxs_bank
       take_pending <= 1'b0;
       walk_count   <= '0;
       walk_wait    <= 1'b0;
-      turn_stack   <= 1'b0;
+      ready_streak <= '0;
       read_valid   <= 1'b0;
     end
     else begin
@@ -457,11 +488,11 @@ module cxs_bank
         walk_count <= walk_count - 9'd1;
         walk_wait  <= 1'b1;
       end
-      if (ready_read || tail_move) begin
-        turn_stack <= 1'b1;
+      if (walk_read) begin
+        ready_streak <= '0;
       end
-      else if (walk_read) begin
-        turn_stack <= 1'b0;
+      else if ((ready_read || tail_move) && (ready_streak != 2'(READY_BURST))) begin
+        ready_streak <= ready_streak + 2'd1;
       end
     end
   end
@@ -472,20 +503,12 @@ module cxs_bank
     if (take_pending && !head_read) begin
       walk_pointer <= take_head;
     end
-    else if (read_valid && !read_ready_list && (walk_count != '0)) begin
-      walk_pointer <= desc_rd[PAYLOAD_W +: ENTRY_W];
+    else if (walk_link_live && (walk_count != '0)) begin
+      walk_pointer <= read_link;
     end
-    if (head_read) begin
-      read_entry      <= take_head;
-      read_ready_list <= 1'b0;
-    end
-    else if (ready_read) begin
-      read_entry      <= ready_head;
-      read_ready_list <= 1'b1;
-    end
-    else if (walk_read) begin
-      read_entry      <= walk_pointer;
-      read_ready_list <= 1'b0;
+    if (head_read || ready_read || walk_read) begin
+      read_entry      <= desc_addr;
+      read_ready_list <= ready_read;
     end
   end
 
@@ -496,34 +519,47 @@ module cxs_bank
   assign incoming_valid = read_valid || tail_move;
   assign incoming_data  = read_valid ? {read_entry, desc_rd[PAYLOAD_W-1:0]} : {tail_entry, tail_payload};
 
+  logic                 shift_valid [RELEASE_QUEUE];
+  logic [RELEASE_W-1:0] shift_data [RELEASE_QUEUE];
+  logic                 prior_valid [RELEASE_QUEUE];
+
+  always_comb begin
+    for (int i = 0; i < RELEASE_QUEUE - 1; i++) begin
+      shift_valid[i] = queue_valid[i + 1];
+      shift_data[i]  = queue_data[i + 1];
+    end
+    shift_valid[RELEASE_QUEUE - 1] = 1'b0;
+    shift_data[RELEASE_QUEUE - 1]  = incoming_data;
+
+    prior_valid[0] = 1'b1;
+    for (int i = 1; i < RELEASE_QUEUE; i++) begin
+      prior_valid[i] = queue_valid[i - 1];
+    end
+  end
+
+  // The pop only selects between two values of each place, to keep the crossbar path short
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      queue_valid[0] <= 1'b0;
-      queue_valid[1] <= 1'b0;
-    end
-    else if (rel_pop) begin
-      queue_valid[0] <= queue_valid[1] || incoming_valid;
-      queue_valid[1] <= queue_valid[1] && incoming_valid;
-    end
-    else if (!queue_valid[0]) begin
-      queue_valid[0] <= incoming_valid;
-      queue_valid[1] <= 1'b0;
-    end
-    else begin
-      queue_valid[1] <= queue_valid[1] || incoming_valid;
+    for (int i = 0; i < RELEASE_QUEUE; i++) begin
+      if (rst) begin
+        queue_valid[i] <= 1'b0;
+      end
+      else if (rel_pop) begin
+        queue_valid[i] <= shift_valid[i] || (incoming_valid && queue_valid[i]);
+      end
+      else begin
+        queue_valid[i] <= queue_valid[i] || (incoming_valid && prior_valid[i]);
+      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (rel_pop) begin
-      queue_data[0] <= queue_valid[1] ? queue_data[1] : incoming_data;
-      queue_data[1] <= incoming_data;
-    end
-    else if (!queue_valid[0]) begin
-      queue_data[0] <= incoming_data;
-    end
-    else if (!queue_valid[1]) begin
-      queue_data[1] <= incoming_data;
+    for (int i = 0; i < RELEASE_QUEUE; i++) begin
+      if (rel_pop) begin
+        queue_data[i] <= shift_valid[i] ? shift_data[i] : incoming_data;
+      end
+      else if (!queue_valid[i]) begin
+        queue_data[i] <= incoming_data;
+      end
     end
   end
 
@@ -572,7 +608,7 @@ module cxs_bank
 
   // ---------------------------------------------------------------- clock enable
   assign engine_busy = take_pending || (walk_count != '0) || walk_wait || read_valid || tail_valid
-                    || (ready_count != '0) || queue_valid[0] || queue_valid[1] || held_valid
+                    || (ready_count != '0) || (queue_count != '0) || held_valid
                     || scan_busy || spill_want || pop_want || push_pending;
 
   assign engine_enable = rst || (|wake_valid) || entry_valid || engine_busy;
