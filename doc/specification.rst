@@ -298,27 +298,33 @@ Arrangement
 -----------
 
 The data flows from north and west to east, and the floorplan follows it. The
-regions of the first floorplan at 8 banks are given in the following table,
-with x from the west and y from the south edge of a core of 288 x 144 um. The
-figures follow the plan's area estimate and move with the outline that is
-fixed at RTL freeze.
+regions that the floorplan stage builds at six banks are given in the
+following table, with x from the west and y from the south edge of the core of
+288.36 x 144.18 um. The widths are those measured in the placement at six
+banks (run record ``six_banks.rst``).
 
-===========  ====================  =====================================================
-Region       Place (um)            Contents
-===========  ====================  =====================================================
-West         x 0 to 25             completion registers and queues, both register files
-                                   with pins facing east, update loop
-Banks        x 25 to 255           four pair tiles of 57.44 um, arbiter at the middle
-North strip  y 126 to 144          intake registers, bank allocation, descriptor buses
-East         x 255 to 288          egress formatter, lane registers, skid buffers
-South-west   x 0 to 25, y 0 to 40  ring node, registers, scan pins
-===========  ====================  =====================================================
+===========  ===========================  =====================================================
+Region       Place (um)                   Contents
+===========  ===========================  =====================================================
+West         x 0 to 49.90                 completion registers and queues, both register files
+                                          with pins facing east, update loop
+Banks        x 49.90 to 222.14            three pair tiles of 57.42 um, arbiter at the middle
+North strip  y 126.00 to 144.18           intake registers, bank allocation, descriptor buses
+East         x 222.14 to 288.36           egress formatter, lane registers, skid buffers
+South-west   x 0 to 49.90, y 0 to 40.00   ring node, registers, scan pins
+===========  ===========================  =====================================================
+
+The width beside the bank field (116.11 um) is split 43% to the west and the
+rest to the east, with the west edge of the field on the 0.108 um macro grid.
+The register files stand flush with the west edge, mirrored, at y 41.04 and
+88.56 um, and the completion pins lie in the 13.92 um between them.
 
 In each pair tile the two descriptor memories stand flush with the south edge,
-the left one mirrored, so that their pin edges face a shared channel of 24 um
-that holds both engines. Each wait-list memory stands directly north of its
-descriptor memory, against the same channel. A tile is 16.72 + 24 + 16.72 =
-57.44 um wide, the macro column is 84 + 42 = 126 um high, and the backs of
+the left one (the even bank) mirrored, so that their pin edges face a shared
+channel that holds both engines. The channel is 24 um rounded to the macro
+grid, 23.98 um. Each wait-list memory stands directly north of its
+descriptor memory, against the same channel. A tile is 16.72 + 23.98 + 16.72 =
+57.42 um wide, the macro column is 84 + 42 = 126 um high, and the backs of
 neighbouring tiles abut. The slot-state flip-flops have no macro pins and fill
 the space behind the wait-list memories (8.36 x 42 um a bank). They need about
 560 um2 a bank (1,536 flops of 0.36 um2), so the rest of them spills into the
@@ -327,17 +333,23 @@ north strip above the tile.
 Pins
 ----
 
-The pins are placed by interface as shown in the following table.
+Each interface is spread evenly and in bit order over its stretch of its edge,
+so that its port registers line up behind it. North and south pins are on M5,
+east and west pins on M4. A pin is moved to the nearest free track, so it can
+lie a few micrometres outside its stretch. The pins as placed are given in
+the following table.
 
-======  ========================================================  =====
-Edge    Ports                                                     Pins
-======  ========================================================  =====
-North   ``clk``, ``rst_n``, ``s_desc_*``                          293
-West    ``comp0_*``, ``comp1_*``                                  68
-East    ``m_cmd0_*``, ``m_cmd1_*``                                262
-South   ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``,  54
-        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-======  ========================================================  =====
+======  ========================================================  =====  ==========================================
+Edge    Ports                                                     Pins   Stretch
+======  ========================================================  =====  ==========================================
+North   ``clk``, ``rst_n``                                        2      within 1 um of the middle of the edge
+North   ``s_desc_*``                                              291    over the bank field, half on each side
+                                                                         of the clock, 2 um clear of it
+West    ``comp0_*``, ``comp1_*``                                  68     between the two register files
+East    ``m_cmd0_*``, ``m_cmd1_*``                                262    the whole core height
+South   ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``,  54     from the west corner to 1 um short of the
+        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``            bank field
+======  ========================================================  =====  ==========================================
 
 Channels and layers
 -------------------
@@ -346,40 +358,84 @@ Signals route on M1 to M7. The macros obstruct M1 to M4, and M5 and M7 are
 vertical, so east and west runs over the macros use M6 only, and drops into the
 channels use M5 and M7. The broadcast bus runs east from the scoreboard on M6.
 The crossbar's data path is one AND-OR bus per lane that passes every channel,
-so two buses of about 128 bits cross the bank field, not eight. Over the
+so two buses of about 128 bits cross the bank field, not six. Over the
 126 um macro column M6 has about 1,970 tracks at its 64 nm pitch, against
 about 280 wires of the two lane buses and the broadcast. The two descriptor
-buses (2 x 126 wires) run in the north strip, where M4 alone has about 375
-tracks at 48 nm over 18 um. Each pair channel carries 684 macro pin
+buses (2 x 126 wires) run in the north strip, where M4 alone has about 378
+tracks at 48 nm over 18.18 um. Each pair channel carries 684 macro pin
 connections (267 for each descriptor memory and 75 for each wait-list
 memory).
 
 Fit check for other bank counts
 -------------------------------
 
-The arrangement above fits at 8 banks only. A bank count is allowed only when
-its core, at 56% and 2:1, is high enough for the 126 um macro column and an
-18 um north strip, and wide enough for its tiles and the two side regions (58
-um). The check for every allowed count is given in the following table. It
-scales the cell area as 2,117 um2 plus 1,015 um2 a bank (the register count
-of section 10.1), counts 57.44 um for each pair of banks and 28.72 um for an
-odd bank, and is an estimate that is repeated with the synthesized area.
+A bank count is allowed only when its core, at 56% and 2:1, leaves a north
+strip of at least 18 um above the 126 um macro column, a west region of at
+least 25 um and an east region of at least 33 um beside its tiles, and room
+below the north strip for the south-west region and both register files. An
+odd count takes a whole tile. The floorplan stage runs this check on every
+build and stops with the failing figures.
 
-=====  ========  ==========  =========  ===========  ===========  ========
-Banks  Cells     Macros      Core       North strip  Width need   Result
-       (um2)     (um2)       (um)       (um)         (um)
-=====  ========  ==========  =========  ===========  ===========  ========
-6      8,205     11,095      262 x 131  5            230          fails
-7      9,219     12,851      281 x 140  14           259          fails
-8      10,234    14,607      298 x 149  23           288          fits
-9      11,249    16,362      314 x 157  31           317          fails
-10     12,263    18,118      329 x 165  39           345          fails
-=====  ========  ==========  =========  ===========  ===========  ========
+Every allowed count was synthesized with the same script and run through the
+check (run record ``first_synthesis.rst``, section 3). The results are given
+in the following table. The builds of 6, 7, 9 and 10 banks ran on RTL in which
+the bank differed by a few cells, so their counts carry about 1% of spread.
 
-With the plan's smaller estimate of 8,700 um2 at 8 banks the result is the
-same. At 6 and 7 banks the strip is 2 and 10 um high, and at 9 and 10 banks the
-width falls short by 13 and 28 um. A count other than 8 therefore needs its own
-arrangement before it can be chosen.
+=====  ========  =========  ==========  ===========  =======  =======  ======
+Banks  Cells     Cell area  Core (um)   North strip  West     East     Result
+                 (um2)                  (um)         (um)     (um)
+=====  ========  =========  ==========  ===========  =======  =======  ======
+6      89,914    12,182     288 x 144   18.2         49.9     66.2     fits
+7      103,435   14,026     310 x 155   29.0         34.5     45.7     fits
+8      114,501   15,734     329 x 165   38.7         42.8     56.8     fits
+9      126,704   17,466     348 x 174   47.9         26.0     34.5     fits
+10     140,825   19,315     366 x 183   57.1         33.8     44.8     fits
+=====  ========  =========  ==========  ===========  =======  =======  ======
+
+Every count fits, because the synthesized cell area raises the core above the
+macro column at every count. The estimate made before synthesis (2,117 um2
+plus 1,015 um2 a bank, from the register lists) gave a smaller core, in which
+only 8 banks fitted. Six banks were chosen because their 89,914 cells come
+nearest to the planned 50,000 among the counts that fit. The north strip at
+six banks is 18.18 um, 0.18 um above its minimum, so any growth of the RTL
+before the outline is fixed can make the check fail.
+
+RTL freeze and outline
+----------------------
+
+The outline is derived from the synthesized standard-cell area and the macro
+area at a starting utilization of 56% and an aspect ratio of 2:1. At six banks
+the standard cells take 12,182 um2 (LEF area, run record ``six_banks.rst``).
+The macro area follows from the LEF sizes of 16.72 x 84.00, 8.36 x 42.00 and
+8.36 x 33.60 um:
+
+    6 x 1,404.48 + 6 x 351.12 + 2 x 280.90 = 11,095.39 um2
+
+The core area is then (12,182 + 11,095) / 0.56 = 41,567 um2. At 2:1 the width
+is the square root of 2 x 41,567, or 288.33 um, rounded up to two sites
+(0.108 um) as 288.36 um. The height is 41,567 / 288.36 = 144.15 um, rounded
+up to whole rows of 0.27 um as 144.18 um (534 rows). The die adds 1.08 um on
+the west and east and 2.16 um on the south and north, so that the core stands
+on whole rows and the memory pins on M4 tracks. The resulting outline is given
+in the following table.
+
+==========================  ==========================================
+Figure                      Value
+==========================  ==========================================
+Die                         290.52 x 148.50 um
+Core                        288.36 x 144.18 um, lower left at (1.08, 2.16) um
+Rows                        534 of 0.27 um
+Bank field                  3 x 57.42 = 172.25 um
+West, east, north strip     49.90, 66.22 and 18.18 um
+Utilization                 56.0% at the start, 61% placed
+==========================  ==========================================
+
+From the freeze on, the outline stays fixed as the core width and height of
+the layout settings and no longer follows the synthesized area, so a later
+change of the cell area shows as utilization. An RTL change after the freeze
+needs a reason from a report, a review or a failing test.
+
+Frozen at commit: (see README)
 
 Clock tree and power
 ====================
