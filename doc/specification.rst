@@ -18,9 +18,9 @@ AI cluster NIC. The host queue engine posts chunk descriptors and step arms,
 the receive pipeline reports chunks completed by the peers, and the block sends
 each chunk of step k to the transmit DMA once its peer has completed step k-1.
 The block is implemented flat in ASAP7 as one level, ``divot_cxs``, with 14
-SRAM macros at its bank count of 6. Everything seen at its ports and registers is specified in the
-DIVOT-CXS interface document, and the bank pipeline in the descriptor bank
-engine document.
+SRAM macros at its bank count of 6. Everything seen at its ports and registers
+is specified in the DIVOT-CXS interface document, and the bank pipeline in the
+descriptor bank engine document.
 
 The main figures are given in the following table. The cell counts and the
 outline come from the placement at six banks (run record ``six_banks.rst``).
@@ -443,48 +443,131 @@ Clock tree and power
 Clock tree
 ----------
 
-The tree has its root at the north clock pin and is built on M5 and above for
-the trunk. Insertion delay must stay at or below 350 ps and skew at or below
-80 ps over every flip-flop and every macro clock pin, each macro's internal
-clock latency included. The flops are built to a skew of about 50 ps among
-themselves, and the macro clock pins are scheduled about 30 ps ahead of the
-flops that launch into them (est.), which keeps the span within 80 ps. The
-early macro clock gives the write data and address paths 30 ps toward the 50
-ps macro hold, so they need few hold buffers. It costs 30 ps of setup on those
-paths, which have more than 200 ps of slack (section 10.2), and it gives 30 ps
-to the read data paths.
+Insertion delay must stay at or below 350 ps and skew at or below 80 ps over
+every flip-flop and every macro clock pin, each macro's internal clock latency
+included.
+
+The tree on ``clk`` has its root at the north clock pin. It is built of SLVT
+``BUFx12f`` buffers under a ``BUFx16f`` root, which take about a sixth off the
+insertion delay against LVT, to a skew target of 50 ps among the flops. The
+trunk routes on M5 to M7, and the leaf nets take the signal layers. Clock
+wires are estimated on M5 while the tree is built. ``ring_clk`` has a tree of
+its own.
+
+The memory clock pins are taken off the clock before the tree is built,
+because the tree builder would give them a tree of their own, clocked apart
+from the flops. Each memory clock pin then gets a ``BUFx4f`` of its own beside
+the pin, fed from the net two levels above the nearest leaf buffer that drives
+flops. The memory is clocked about one buffer stage ahead of the flops around
+it, which gives the write data and address paths part of the 50 ps macro hold,
+and the tree nets keep their loads. Joining the memory pins straight to the
+leaf nets made the flops under those nets 90 ps late and cost 11,082 hold
+cells (run record ``clock_tree.rst``).
+
+The tree as built at six banks is given in the following table, at SS after
+setup and hold repair (run record ``clock_tree.rst``). The macros' Liberty
+views give no clock latency inside the memory, so it is taken as zero and the
+memory figures are estimates.
+
+================================  ============  ====================
+Figure                            Limit         Built
+================================  ============  ====================
+Clock latency at the flops        350 ps        262 to 304 ps
+Clock latency at the memory pins  350 ps        226 to 282 ps (est.)
+Span over flops and memories      80 ps         78 ps (est.)
+Hold cells added                  --            4,858
+Setup WNS after repair            0             +66.5 ps
+Hold WNS at FF after repair       +10 ps        +10.0 ps
+================================  ============  ====================
+
+The memories are not all ahead of their flops. Most hold cells stand on the
+scan inputs, because the path from a flop to the SI pin of the next flop in
+its chain is timed in the functional mode too, and at FF a clock-to-output of
+about 30 ps does not cover the skew between two leaf clusters. Those paths
+need the same cells in shift, so they are repaired here.
 
 Power grid
 ----------
 
-Standard cells take their supply from M1 and M2 followpins. Straps on M8
-(horizontal) and M9 (vertical) are joined to the followpins by via stacks and
-reach each macro's M4 supply pins by via stacks from M9. The block's supply
-pins are its M9 straps. Static IR drop must stay at or below 3% per rail, which
-is 18.9 mV at 0.63 V. The macro figures for the IR analysis are given in the
-following table (est.). The standard-cell power comes from the activity of
-the testbench's sustained workload run.
+Standard cells take their supply from followpins on M1 and M2 under every
+row. Straps on M9 run north and south over the whole die and are the block's
+supply pins. Each rail is joined to every M9 strap of its net by a stack of
+single cuts, which keeps its least width on M3 to M8 and so takes one track on
+each signal layer. The grid is given in the following table (run record
+``m8_m9_grid.rst``).
+
+================  ==========  =============  ===========  ==============================
+Layer             Width (um)  Pitch (um)     Direction    Joined to
+================  ==========  =============  ===========  ==============================
+M1, M2 rails      0.018       0.27 (rows)    east-west    each other, and M9 by stacks
+M8 straps         0.32        14.58          east-west    M9, cut pitch 0.114 um
+M9 straps (pins)  1.20        7.20 a pair    north-south  rails and memory rails
+================  ==========  =============  ===========  ==============================
+
+Each M8 strap is centred on a rail of its own net. The rails of the other net
+lie 0.27 um away and their stacks reach 0.04 um towards the strap, which
+leaves 0.07 um against the M8 spacing of 0.04 um. The stacks of the strap's own
+net pass through it and join it. The pitch of 14.58 um is 27 row pairs, so
+every strap finds a rail of its own net. The M8 straps form a grid of their
+own that joins the M9 straps only, because in the core grid the grid builder
+takes M8 for the layer that the rails must reach and leaves the rows under
+each strap unconnected. Wider M8 straps shorted against the other net's
+stacks (2,396 shorts at 0.40 um, run record ``pdn_straps.rst``), and the grid
+stage stops on any short that the builder reports.
+
+The memories' supply rails on M4 are reached by stacked vias from every M9
+strap that crosses them. The strap pitch is below the width of the narrowest
+memory (8.36 um), so every memory gets both nets. Each memory's grid keeps to
+its own outline (0.05 um), and the M8 straps are cut at the memories. Only the
+lowest VSS rail of each wait-list memory, 0.19 um above the top rail of the
+descriptor memory below, has no via, and it is joined to the others inside the
+memory.
+
+Static IR drop must stay at or below 3% per rail, which is 18.9 mV at 0.63 V.
+The macro figures for the drop analysis are given in the following table
+(est.).
 
 ========================  =====  ======================  ========
 Macro                     Count  Power at full rate      Total
 ========================  =====  ======================  ========
-``fakeram_256x128``       8      5 mW                    40 mW
-``fakeram7_256x32``       8      2 mW                    16 mW
+``fakeram_256x128``       6      5 mW                    30 mW
+``fakeram7_256x32``       6      2 mW                    12 mW
 ``fakeregfile_128x64``    2      2 mW                    4 mW
 ========================  =====  ======================  ========
 
-The 60 mW of the macros draw about 95 mA at 0.63 V, concentrated along the
+The 46 mW of the macros draw about 73 mA at 0.63 V, concentrated along the
 south half of the bank field.
+
+The drop has been estimated once, on the placed design at six banks with the
+earlier grid of 0.40 um M9 straps alone and no clock tree, with every input
+toggling at 0.2 of the clock (run record ``pdn_straps.rst``). The figures are
+given in the following table. They rest on the macro power estimates above
+and are estimates.
+
+===========================  ==========  ==========
+Figure                       VDD         VSS
+===========================  ==========  ==========
+Total power                  95.8 mW     95.8 mW
+Worst drop                   13.4 mV     20.7 mV
+Worst drop, share            2.13%       3.29%
+===========================  ==========  ==========
+
+The worst VSS drop exceeds the limit at the bank clock gates, which drove all
+the flops of their bank before the tree was built, at the end of a row beside
+a memory. Elsewhere the drop stayed below 12 mV (1.8%). The drop on the
+current grid, after the clock tree and with the workload's activity, has not
+yet been measured.
 
 Scan
 ====
 
 Full scan uses the kit's SDFH flops, which are swapped in after the floorplan
 and stitched by location after global placement. Chains 0 to 7 hold the
-``clk`` flops, about 2,650 each at the estimated count, and chain 8 holds the
-``ring_clk`` flops, so no chain mixes clocks. The SDFH flop has only a QN
-output, so every stage inverts, and the scan shift simulation predicts each
-chain's output from its length. The non-scan registers are the two reset
+``clk`` flops, 2,071 to 2,072 each, and chain 8 holds the 58 ``ring_clk``
+flops, so no chain mixes clocks (run record ``six_banks.rst``). The SDFH flop
+has only a QN output, so every stage inverts. Timing repair leaves pairs of
+inverters in some chains, so the scan shift check predicts each chain's output
+from its count of flops and inverters together. The non-scan registers are the two reset
 synchronizers and the two asynchronously set flops of the core reset state on
 ``ring_clk``. The two plain flops after them are scanned on chain 8.
 
