@@ -577,35 +577,47 @@ Sizes and margins
 Area and outline
 ----------------
 
-The register lists of the unit designs give about 21,000 flip-flops (est.), as
-shown in the following table. That is more than the plan's 17,000, and the
-difference is carried into the area below.
+The flip-flops were first counted from the register lists of the unit
+designs, as shown in the following table. At six banks the lists give 16,510,
+and synthesis found 16,639 (run record ``six_banks.rst``).
 
 ====================  ==========  =============================================
 Unit                  Flip-flops  Main registers
 ====================  ==========  =============================================
-Bank (x 8)            2,350       1,536 slot bits, entry register, ready tail,
+Bank (x 6)            2,350       1,536 slot bits, entry register, ready tail,
                                   release queue, free queue, walker, scan
 Scoreboard            760         256 valid bits, queues, update stages
 Intake                600         input register and skid register
 Egress                800         three 129-bit places per lane
 Registers and ring    250         counters, control, crossing, framing
-Total                 21,200
+Total                 16,510
 ====================  ==========  =============================================
 
-At 0.36 um2 per SDFH flop (1.35 x 0.27 um) the flops take about 7,700 um2, and
-about 30,000 other cells at 0.083 um2 on average take 2,500 um2, so the cells
-need about 10,200 um2 (est.). The macros take 8 x 1,404.5 + 8 x 351.1 + 2 x
-280.9 = 14,607 um2. At 56% the core is (10,200 + 14,607) / 0.56 = 44,300 um2,
-or about 298 x 149 um at 2:1. At 8 banks this leaves 23 um for the north strip
-and 10 um of spare width. The outline is fixed at RTL freeze from the
-synthesized area.
+The cell area came out larger than the estimate made from these lists (10,200
+um2 at 8 banks, against 15,734 um2 synthesized, run record
+``first_synthesis.rst``). The kit's flops have only an inverted output and
+synthesis keeps every register in the polarity of the RTL, so about half of
+the flops drive an inverter of their own, and each bank adds about 12,300
+cells. The synthesized figures at six banks are given in the following table
+(run record ``six_banks.rst``). The outline derived from them is given in
+section 7.5.
 
-Each pair channel is 24 x 126 um = 3,024 um2. The space behind the two
-wait-list memories adds 702 um2 and the north strip above the tile 1,030 um2,
+======================================  ==========================
+Figure                                  Value
+======================================  ==========================
+Cells after synthesis                   89,914
+Flip-flops                              16,639
+Cell area, LEF                          12,182 um2
+Macro area                              11,095 um2
+Cells placed, taps aside                95,834
+SLVT share, synthesis and placed        4.2%, 1.3%
+======================================  ==========================
+
+Each pair channel is 23.98 x 126 um = 3,021 um2. The space behind the two
+wait-list memories adds 702 um2 and the north strip above the tile 1,044 um2,
 which together hold both engines (about 1,300 um2 before the clock tree,
 repair and hold buffers), both banks' slot state (about 1,400 um2 with its
-update logic) and a quarter of the intake. That is about 60% of the area
+update logic) and a third of the intake. That is about 60% of the area
 around the tile (est.), before hold buffers.
 
 Cycle budget
@@ -632,6 +644,11 @@ The crossbar has the least margin (about 140 ps). It is why the arbiter stands
 at the middle of the bank field: an arbiter at the east edge put the path from
 the west-most bank at about 910 ps.
 
+At placement the worst path was indeed a crossbar path, at +77.0 ps (run
+record ``six_banks.rst``). The priority bits of the release queue heads decide
+the two grants, a grant pops its bank's queue, and the pop enters that bank's
+free count in the same cycle through eight carry stages (about 250 ps).
+
 Port budgets
 ------------
 
@@ -657,33 +674,42 @@ Hold and skew
 
 Hold is checked at FF with 8 ps of uncertainty. Between flops the clock tree
 keeps skew within about 50 ps, which the clock-to-output of a flop covers on
-most short paths. The macros need 50 ps of hold on every input. With the macro
-clock 30 ps ahead of the launching flops, a write data or address path needs
-only 50 + 8 - 30 = 28 ps of its own delay, which the flop and the wire to the
-pin give at FF (est.). Hold buffers must stay under 10% of the standard-cell
-area.
+most short paths. The macros need 50 ps of hold on every input. The memory
+clock runs about one buffer stage ahead of the flops that launch into it
+(section 8.1), so a write data or address path needs less than 58 ps of its
+own delay, and the flop and the wire to the pin give most of it at FF (est.).
+Hold is repaired at FF to a margin of 10 ps. Hold buffers must stay under 10%
+of the standard-cell area.
 
-Measured at the trial placement
--------------------------------
+Measured figures
+----------------
 
-The figures that the trial synthesis and placement will measure are listed in
-the following table. None has been measured yet.
+The figures measured at six banks are given in the following table, each with
+the run record that gives it. They are those of the RTL of the placement at
+six banks, before the release queue was deepened to four entries, and figures
+that rest on the memories' typical views are marked (est.).
 
-=============================================  ==================
-Figure                                         Trial placement
-=============================================  ==================
-Standard cells, count and area                 to be measured
-Flip-flops                                     to be measured
-Core outline and utilization                   to be measured
-Setup WNS and TNS, ``clk`` and ``ring_clk``     to be measured
-Hold WNS at FF                                 to be measured
-Hold buffer share of cell area                 to be measured
-Crossbar path slack                            to be measured
-Pair channel peak placement density            to be measured
-Global-route overflow                          to be measured
-Clock insertion delay and skew                 to be measured
-Static IR drop per rail                        to be measured
-=============================================  ==================
+=======================================  ======================================  ==========================
+Figure                                   Value                                   Run record
+=======================================  ======================================  ==========================
+Standard cells, count and area           89,914 and 12,182 um2 after synthesis,  ``six_banks.rst``
+                                         95,834 placed, taps aside
+Flip-flops                               16,639                                  ``six_banks.rst``
+Core outline and utilization             288.36 x 144.18 um, 56.0% at the        ``six_banks.rst``
+                                         start, 61% placed
+Setup WNS and TNS, ``clk``               +116.8 ps and 0 after stitching         ``six_banks.rst``
+Setup WNS, ``clk``, after clock tree     +66.5 ps                                ``clock_tree.rst``
+Setup WNS and TNS, ``ring_clk``          not yet measured
+Hold WNS at FF                           +10.0 ps after hold repair              ``clock_tree.rst``
+Hold buffer share of cell area           not yet measured (4,858 hold cells)     ``clock_tree.rst``
+Crossbar path slack                      +77.0 ps after placement                ``six_banks.rst``
+Pair channel peak placement density      not yet measured
+Global-route overflow                    0                                       ``six_banks.rst``
+Clock insertion delay and skew           262 to 304 ps at the flops, 226 to      ``clock_tree.rst``
+                                         282 ps at the memory pins (est.)
+Static IR drop per rail                  13.4 mV VDD, 20.7 mV VSS, on the        ``pdn_straps.rst``
+                                         earlier grid of M9 straps alone (est.)
+=======================================  ======================================  ==========================
 
 Verification
 ============
