@@ -13,8 +13,8 @@ DIVOT-CXS integration notes
 Block
 =====
 
-``divot_cxs`` is a flat ASAP7 block with 18 SRAM macros, placed once per
-network port of the NIC. It sits between the host queue engine (north), the
+``divot_cxs`` is a flat ASAP7 block of 290.52 x 148.50 um with 6 banks and
+14 SRAM macros, placed once per network port of the NIC. It sits between the host queue engine (north), the
 receive pipeline (west) and the transmit DMA (east), with the register ring
 and the test pins on the south edge. Its ports, rules and registers are
 specified in the DIVOT-CXS interface document, and its design in the DIVOT-CXS
@@ -36,8 +36,10 @@ Clock         Frequency  Pin edge  Notes
 ============  =========  ========  ===================================================
 
 The block's own tree on ``clk`` has at most 350 ps of insertion delay and 80 ps
-of skew. The chip's tree must balance the block's clock pin against the
-partner logic, so that the port budgets hold at the block's registers. Both
+of skew. As built, the clock reaches the flops 262 to 304 ps after the pin at
+SS, and the memory clock pins 226 to 282 ps (est.). The chip's tree must
+balance the block's clock pin against the partner logic, so that the port
+budgets hold at the block's registers. Both
 clocks are 10 ns in scan shift.
 
 Resets and sequencing
@@ -91,7 +93,7 @@ The block's supply pins are its M9 straps (VDD and VSS), and the chip grid
 must connect to them from above. The block's own grid keeps static IR drop
 within 3% per rail from those pins to its cells and macros. The chip's drop
 down to the pins adds to it and must be budgeted at chip level. The macros
-draw 60 mW at full access rate (est.), and the standard-cell power is given
+draw 46 mW at full access rate (est.), and the standard-cell power is given
 with the hand-off views from the workload activity.
 
 Test
@@ -108,8 +110,10 @@ Capture     0            1                held high during at-speed capture
 ==========  ===========  ===============  ===========================================
 
 There are nine chains. Chains 0 to 7 are clocked by ``clk`` and chain 8 by
-``ring_clk``. Every scan flop inverts, so a chain inverts when its length is
-odd. The chain lengths and orders come with the hand-off netlist. The SRAM
+``ring_clk``. Every scan flop inverts, and timing repair can leave pairs of
+inverters in a chain, so a chain inverts when its flops and inverters together
+are odd in number. The chain lengths and orders come with the hand-off
+netlist. The SRAM
 macros are not covered by scan, and the block has no memory self-test, so
 their test is provided at chip level.
 
