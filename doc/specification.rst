@@ -470,7 +470,7 @@ views give no clock latency inside the memory, so it is taken as zero and the
 memory figures are estimates.
 
 ================================  ============  ====================
-Figure                            Limit         Built
+Figure                            Target        Built
 ================================  ============  ====================
 Clock latency at the flops        350 ps        262 to 304 ps
 Clock latency at the memory pins  350 ps        226 to 282 ps (est.)
@@ -727,8 +727,72 @@ independently of the RTL. Its runs are listed in the design review
 document against the findings that they cover. The ``workload`` run prints
 ``FIGURE releases_per_cycle`` and the ``latency`` run prints ``FIGURE
 wakeup_cycles``. Sign-off uses the project's one configuration with the locked
-limits. Until the trial synthesis and placement have run, every size and
-timing figure in this document is an estimate.
+limits. Size and timing figures in this document come from the run records
+named with them, and the figures that rest on the memories' typical views are
+estimates.
+
+Testbench runs
+--------------
+
+The testbench has twelve runs, started with ``tests/run_bench.sh`` at the
+design's bank count of 6 and a ``clk`` period of 1.111 ns. All twelve pass on
+the RTL with the four-entry release queue. The runs and their results are
+given in the following table.
+
+================  ==========================================================  ======================
+Run               Traffic                                                     Result
+================  ==========================================================  ======================
+``workload``      backlog in about half the banks while the intake keeps      pass, release rate
+                  posting                                                     2.000
+``latency``       single chunks woken one at a time, in both memory phases     pass, 8 cycles
+``reuse``         slot reuse races, re-arms, early and duplicate completions  pass
+``capacity``      fill, drain and refill of every bank, all free entries in   pass
+                  one bank
+``collide``       late chunks at offsets around a wakeup, a stack in every    pass
+                  bank
+``backpressure``  lane ``tready`` patterns and random ``tready``              pass
+``reset``         each reset in mid-traffic, ring accesses around a core      pass
+                  reset
+``ring``          every register, each request kind and the refusals          pass
+``errors``        each error flag from its cause, and its write-one clear     pass
+``random1`` to 3  several collectives stepping at once over a small slot      pass
+                  pool
+================  ==========================================================  ======================
+
+The interface document requires at least 2.0 releases a cycle in the
+workload run and at most 9 cycles from completion to release. The release
+rate was 1.949 with the two-entry release queue, and the failure is closed in
+``tests/KNOWN_FAILURES.rst``, where no failure is open.
+
+Scan shift and unknown states
+-----------------------------
+
+The scan shift check traces every chain of the stitched netlist from
+``scan_out`` back to ``scan_in`` and flushes a pattern through all nine chains
+in the simulator, with both clocks at 10 ns (run record
+``scan_and_xcheck.rst``). On the placement at six banks every one of the
+16,633 scan flops lies on exactly one chain, and each chain showed the 64-bit
+pattern at ``scan_out`` after exactly its length in shifts and with the
+predicted polarity, in 2,216 shifts in all. A netlist with one scan input taken
+from the flop two places back fails the check.
+
+The unknown-state check runs the RTL four-state from unknown registers through
+a reset of both domains and eight register reads over the ring. The ready
+outputs and ``m_cmd*_tvalid`` were known in all 534 ``clk`` samples,
+``ring_out`` in all 147 ``ring_clk`` samples, and every register read back its
+reset value. ``m_cmd*_tlast`` and the read data word are judged only where the
+interface defines them. A lane whose valid register has no reset fails the
+check. The shift has not yet been repeated on the routed netlist, and capture
+and fault coverage are not yet checked.
+
+Mutation check
+--------------
+
+The sign-off mutation check inserts single faults into the RTL, 30 anywhere
+in the logic and 20 in control logic, and runs the testbench on each. The
+testbench caught at least 28 of the 30 and at least 16 of the 20. Five faults
+survived the last run, four in a bank's slot state and one in the crossbar's
+round-robin pointer, and they are being answered with tests that reach them.
 
 Message model
 -------------
