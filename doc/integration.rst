@@ -37,7 +37,8 @@ Clock         Frequency  Pin edge  Notes
 
 The block's own tree on ``clk`` has at most 350 ps of insertion delay and 80 ps
 of skew. As built, the clock reaches the flops 262 to 304 ps after the pin at
-SS, and the memory clock pins 226 to 282 ps (est.). The chip's tree must
+SS, and the memory clock pins 226 to 282 ps (est.), as given in the run record
+``clock_tree.rst``. The chip's tree must
 balance the block's clock pin against the partner logic, so that the port
 budgets hold at the block's registers. Both
 clocks are 10 ns in scan shift.
