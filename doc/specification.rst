@@ -460,9 +460,9 @@ from the flops. Each memory clock pin then gets a ``BUFx4f`` of its own beside
 the pin, fed from the net two levels above the nearest leaf buffer that drives
 flops. The memory is clocked about one buffer stage ahead of the flops around
 it, which gives the write data and address paths part of the 50 ps macro hold,
-and the tree nets keep their loads. Joining the memory pins straight to the
-leaf nets made the flops under those nets 90 ps late and cost 11,082 hold
-cells (run record ``clock_tree.rst``).
+and the tree nets keep their loads. Joining each memory pin straight to the
+input net of its nearest leaf buffer made the flops under those nets 90 ps
+late and cost 11,082 hold cells (run record ``clock_tree.rst``).
 
 The tree as built at six banks is given in the following table, at SS after
 setup and hold repair (run record ``clock_tree.rst``). The macros' Liberty
@@ -474,7 +474,7 @@ Figure                            Target        Built
 ================================  ============  ====================
 Clock latency at the flops        350 ps        262 to 304 ps
 Clock latency at the memory pins  350 ps        226 to 282 ps (est.)
-Span over flops and memories      80 ps         78 ps (est.)
+Span, latest flop to earliest pin  80 ps         78 ps (est.)
 Hold cells added                  --            4,858
 Setup WNS after repair            0             +66.5 ps
 Hold WNS at FF after repair       +10 ps        +10.0 ps
