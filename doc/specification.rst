@@ -474,7 +474,7 @@ Figure                            Target        Built
 ================================  ============  ====================
 Clock latency at the flops        350 ps        262 to 304 ps
 Clock latency at the memory pins  350 ps        226 to 282 ps (est.)
-Span, latest flop to earliest pin  80 ps         78 ps (est.)
+Span over flops and memory pins   80 ps         78 ps (est.)
 Hold cells added                  --            4,858
 Setup WNS after repair            0             +66.5 ps
 Hold WNS at FF after repair       +10 ps        +10.0 ps
