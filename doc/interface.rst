@@ -29,7 +29,7 @@ The block has the two parameters in the following table.
 ===========  =======  =======  ==================================================
 Parameter    Default  Range    Use
 ===========  =======  =======  ==================================================
-``BANKS``    8        6 to 10  descriptor banks, 256 chunks each
+``BANKS``    6        6 to 10  descriptor banks, 256 chunks each
 ``NODE_ID``  0        0 to 15  ring node number matched in request headers
 ===========  =======  =======  ==================================================
 
