@@ -173,6 +173,8 @@ module divot_cxs_tb;
   int     quiet_until = -1;
   int     fair_left = 0;
   logic [15:0] fair_banks = '0;
+  int     fair_count [MAX_BANKS];
+  bit     fair_active = 1'b0;
   bit     running = 1'b0;
   int     seed = 0;
   logic [31:0] random_state = 32'h1234_5678;
@@ -391,6 +393,7 @@ module divot_cxs_tb;
     // round-robin reaches every bank within the marked releases
     if (fair_left > 0) begin
       fair_banks[bank] = 1'b1;
+      fair_count[bank]++;
       fair_left--;
       if (fair_left == 0 && fair_banks != 16'((1 << banks) - 1))
         fail($sformatf("banks %b granted in a round-robin window, every bank holds work",
@@ -398,6 +401,33 @@ module divot_cxs_tb;
     end
     if (window_open)
       window_banks[bank] = 1'b1;
+  endfunction
+
+  // In a window marked even, both lanes take a command every cycle and every
+  // bank holds more ready chunks of one priority than the window takes. Each
+  // bank refills faster than its round-robin share, so no bank may get two
+  // grants ahead of another. Checked once per cycle, because the order of the
+  // two grants of one cycle is free.
+  function automatic void check_fair_spread();
+    int most;
+    int least;
+    if (!fair_active)
+      return;
+    most = 0;
+    least = NONE;
+    for (int bank = 0; bank < banks; bank++) begin
+      if (fair_count[bank] > most)
+        most = fair_count[bank];
+      if (fair_count[bank] < least)
+        least = fair_count[bank];
+    end
+    if (most - least > 1) begin
+      fail($sformatf("round-robin window: a bank has %0d grants while another has %0d",
+                     most, least));
+      fair_active = 1'b0;
+    end
+    if (fair_left == 0)
+      fair_active = 1'b0;
   endfunction
 
   always @(posedge clk) begin
@@ -477,6 +507,7 @@ module divot_cxs_tb;
     end
     if (window_open)
       window_histogram[releases_now]++;
+    check_fair_spread();
 
     -> monitor_done;
   end
@@ -1020,6 +1051,9 @@ module divot_cxs_tb;
       EV_FAIR: begin
         fair_left = param_of(index);
         fair_banks = '0;
+        foreach (fair_count[bank])
+          fair_count[bank] = 0;
+        fair_active = fair_left > 0 && sub_of(index) == 1;
         accepted_at[index] = cycle;
       end
       EV_QUIET: begin
