@@ -266,8 +266,8 @@ class Case:
     def quiet(self, cycles):
         return self.add(EV_QUIET, param=cycles)
 
-    def fair(self, releases):
-        return self.add(EV_FAIR, param=releases)
+    def fair(self, releases, even=False):
+        return self.add(EV_FAIR, sub=1 if even else 0, param=releases)
 
     # ------------------------------------------------------------ output
     def write(self, directory):
@@ -492,6 +492,30 @@ def run_reuse():
         case.comp(0, slot, 0, coll, 2)
         case.drain()
 
+    # the same with a stack of another slot taken first in every bank, so that
+    # the woken stack is still marked when the next use of its generation
+    # brings a chunk, in both generations and both halves of the slot space
+    for trial, (slot, gen) in enumerate(((129, 1), (130, 0), (161, 1), (162, 0))):
+        blocker = 136 + trial
+        case.lane_mode(LANE_STOPPED)
+        case.post([case.chunk(0) for _ in range(12 * BANKS)])
+        words = [case.arm(blocker, 0, coll, 1)]
+        words += [case.chunk(1, blocker, 0) for _ in range(4 * BANKS)]
+        words += [case.arm(slot, gen, coll, 1)]
+        words += [case.chunk(1, slot, gen) for _ in range(4 * BANKS)]
+        last = case.post(words)
+        case.comp(0, blocker, 0, coll, 1, after=last, delay=20)
+        done = case.comp(1, slot, gen, coll, 1, delay=10)
+        case.beat(case.arm(slot, gen ^ 1, coll, 1), None, after=done, delay=20)
+        case.comp(0, slot, gen ^ 1, coll, 1, delay=20)
+        case.beat(case.arm(slot, gen, coll, 1), None, delay=20)
+        case.post([case.chunk(1, slot, gen) for _ in range(2 * BANKS)])
+        case.idle(60)
+        case.lane_mode(LANE_READY)
+        case.idle(300)
+        case.comp(1, slot, gen, coll, 1)
+        case.drain()
+
     # arm held behind chunks still on their way into the banks
     slot = 120
     first = case.beat(case.arm(slot, 0, coll, 1), None)
@@ -557,6 +581,16 @@ def run_capacity():
     case.idle(60)
     finish_all(case, gens)
     every_slot(case, gens)
+    case.drain()
+
+    # a stack of every slot and generation in every bank, each woken only
+    # after the whole fill has entered the banks
+    for _ in range(2):
+        case.post([case.arm(slot, gens[slot] ^ 1, 8, 8) for slot in range(256)])
+        gens = [gen ^ 1 for gen in gens]
+        last = every_slot(case, gens)
+        case.idle(60, after=last)
+        finish_all(case, gens)
     case.check_free()
     case.check_counters()
     return case
@@ -938,6 +972,18 @@ def run_ring():
         case.reg_write(ref.REG_CTRL, 0x0003)
         case.idle(60)
         case.lane_mode(LANE_READY)
+        case.drain()
+
+    # both lanes open, so that every grant leaves in the cycle order of the
+    # crossbar and no bank may run two grants ahead of another
+    for arb, prio in ((0, 2), (1, 0), (1, 1), (1, 2), (1, 3)):
+        case.reg_write(ref.REG_ARB, arb)
+        case.reg_write(ref.REG_CTRL, 0x0001)
+        case.idle(20)
+        last = case.post([case.chunk(0, prio=prio) for _ in range(16 * BANKS)])
+        case.idle(40, after=last)
+        case.fair(8 * BANKS, even=True)
+        case.reg_write(ref.REG_CTRL, 0x0003)
         case.drain()
     case.reg_check(ref.REG_ARB)
 
