@@ -420,7 +420,9 @@ testbench must accept every order.
      - Free. In a cycle in which more banks offer a chunk than the lanes can
        take, a higher priority is granted first when ``ARB[0]`` is 1, and
        round-robin decides among equal priorities, or among all when
-       ``ARB[0]`` is 0.
+       ``ARB[0]`` is 0. Round-robin means that a bank offering a chunk of
+       the priority being served is not granted twice while another bank
+       offering that priority waits.
    * - One lane back-pressured
      - The other lane carries on. The held lane keeps its command stable.
    * - Both lanes back-pressured
