@@ -45,7 +45,7 @@ export SDC SYN_DIR NETLIST
 include tools/tools.mk
 
 # ---------------------------------------------------------------- targets
-.PHONY: all synth floorplan place cts route final gds final-image eco shares-cases check check-cases flow-cases early eqcheck flow image congestion clean FORCE
+.PHONY: all synth floorplan place cts route final gds final-image picture eco ir ir-cases shares-cases check check-cases flow-cases early eqcheck flow image congestion clean FORCE
 all: flow
 
 synth:     $(BUILD)/syn/$(DESIGN_TOP).v
@@ -54,8 +54,11 @@ place:     $(BUILD)/place/6_stitch.odb
 cts:       $(BUILD)/cts/7_cts.odb
 route:     $(BUILD)/route/8_route.odb
 final:     $(BUILD)/final/$(DESIGN_TOP).def $(BUILD)/final/$(DESIGN_TOP).gds $(BUILD)/final/clock_report.txt $(BUILD)/final/shares.pass
+ir:        $(BUILD)/final/ir.log
 gds:       $(BUILD)/final/$(DESIGN_TOP).gds
 final-image: $(BUILD)/final/layout.png
+picture:   $(BUILD)/final/picture.png
+eco:       $(BUILD)/route/9_eco.odb
 check:     $(BUILD)/place/check.pass
 early:     $(BUILD)/signoff_early/pass
 eqcheck:   $(BUILD)/eqcheck/pass
@@ -137,11 +140,16 @@ $(BUILD)/route/8_route.odb: $(BUILD)/route/8_route.sha256
 	$(call run_pnr,flow/route.tcl,$(BUILD)/route/8_route.log)
 	grep -E '^(wns|tns)|^route:' $(BUILD)/route/8_route.log
 
-$(BUILD)/final/inputs.sha256: FORCE | $(BUILD)/route/8_route.odb
-	$(call stamp,$(BUILD)/route/8_route.odb flow/final.tcl $(FLOW_COMMON))
+# The hand-off files come from the routed design, or from its ECO with
+# make final FINAL_STAGE=eco
+FINAL_STAGE ?= route
+FINAL_INPUT := $(if $(filter eco,$(FINAL_STAGE)),$(BUILD)/route/9_eco.odb,$(BUILD)/route/8_route.odb)
+
+$(BUILD)/final/inputs.sha256: FORCE | $(FINAL_INPUT)
+	$(call stamp,$(FINAL_INPUT) flow/final.tcl $(FLOW_COMMON),$(FINAL_INPUT))
 $(BUILD)/final/$(DESIGN_TOP).def: $(BUILD)/final/inputs.sha256
-	$(call run_pnr,flow/final.tcl,$(BUILD)/final/final.log)
-	grep -E '^(wns|tns)' $(BUILD)/final/final.log
+	FINAL_FROM=$(FINAL_INPUT) $(call run_pnr,flow/final.tcl,$(BUILD)/final/final.log)
+	grep -E '^(wns|tns)|^hold cells:' $(BUILD)/final/final.log
 
 # The merge keeps the memories' LEF views, since the platform has no layout
 # for them
@@ -153,7 +161,7 @@ $(BUILD)/final/$(DESIGN_TOP).gds: $(BUILD)/final/$(DESIGN_TOP).def flow/gds.py
 	tail -1 $(BUILD)/final/gds.log
 
 $(BUILD)/final/layout.png: $(BUILD)/final/$(DESIGN_TOP).def flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=0.5 \
 	    openroad -no_init -exit flow/image.tcl > $(BUILD)/final/image.log 2>&1
 
 # Clock arrival by flop group and memory pin, and the hold and SLVT shares,
@@ -165,16 +173,28 @@ $(BUILD)/final/clock_report.txt: $(BUILD)/final/$(DESIGN_TOP).def scripts/clock_
 
 $(BUILD)/final/shares.pass: $(BUILD)/final/$(DESIGN_TOP).def scripts/cell_shares.tcl
 	rm -f $@
-	SHARES_DB=$(BUILD)/final/$(DESIGN_TOP).odb SHARES_HOLD_LIST=$(BUILD)/route/hold_cells.txt \
+	SHARES_DB=$(BUILD)/final/$(DESIGN_TOP).odb SHARES_HOLD_LIST=$(BUILD)/final/hold_cells.txt \
 	    $(call run_pnr,scripts/cell_shares.tcl,$(BUILD)/final/shares.log)
 	grep '^shares:' $(BUILD)/final/shares.log
 	touch $@
+
+$(BUILD)/final/ir.log: $(BUILD)/final/$(DESIGN_TOP).def scripts/ir_estimate.tcl flow/settings.tcl
+	IR_DB=$(BUILD)/final/$(DESIGN_TOP).odb $(call run_pnr,scripts/ir_estimate.tcl,$@.new)
+	mv $@.new $@
+	grep '^ir:' $@
+
+ir-cases: $(BUILD)/final/$(DESIGN_TOP).def
+	@if IR_DB=$(BUILD)/final/$(DESIGN_TOP).odb FLOW_CASE=tests/cases/ir_macro_power.tcl \
+	    $(PNR_RUN) scripts/ir_estimate.tcl > $(BUILD)/final/ir_macro_power.log 2>&1; then \
+	    echo "ir_macro_power: the drop estimate passed a bad input"; exit 1; \
+	fi
+	@grep -m1 '^ir: .*FAIL' $(BUILD)/final/ir_macro_power.log || { echo "ir_macro_power: no failure found"; tail -5 $(BUILD)/final/ir_macro_power.log; exit 1; }
 
 # Each case spoils the inputs of the share check, which must fail on it
 shares-cases: $(BUILD)/final/$(DESIGN_TOP).def
 	@for case in tests/cases/shares_*.tcl tests/cases/shares_*.txt; do \
 	    name=$$(basename $$case); \
-	    list=$(BUILD)/route/hold_cells.txt; extra=; \
+	    list=$(BUILD)/final/hold_cells.txt; extra=; \
 	    case $$case in *.txt) list=$$case ;; *) extra="SHARES_CASE=$$case" ;; esac; \
 	    if env SHARES_DB=$(BUILD)/final/$(DESIGN_TOP).odb SHARES_HOLD_LIST=$$list $$extra \
 	        $(PNR_RUN) scripts/cell_shares.tcl > $(BUILD)/final/$$name.log 2>&1; then \
@@ -183,10 +203,16 @@ shares-cases: $(BUILD)/final/$(DESIGN_TOP).def
 	    grep -m1 -E 'shares: .*(FAIL|not in the design)' $(BUILD)/final/$$name.log || { echo "$$name: no failure found"; tail -5 $(BUILD)/final/$$name.log; exit 1; }; \
 	done
 
+# The picture of the README, drawn from the GDS
+$(BUILD)/final/picture.png: $(BUILD)/final/$(DESIGN_TOP).gds flow/picture.py
+	PICTURE_GDS=$< PICTURE_PNG=$@ $(PYTHON_EXE) flow/picture.py > $(BUILD)/final/picture.log 2>&1 || { tail -20 $(BUILD)/final/picture.log; exit 1; }
+
 # Run by hand on a routed design that misses by a few picoseconds
-eco: $(BUILD)/route/8_route.odb
+$(BUILD)/route/9_eco.sha256: FORCE | $(BUILD)/route/8_route.odb
+	$(call stamp,$(BUILD)/route/8_route.odb flow/eco.tcl $(FLOW_COMMON))
+$(BUILD)/route/9_eco.odb: $(BUILD)/route/9_eco.sha256
 	$(call run_pnr,flow/eco.tcl,$(BUILD)/route/9_eco.log)
-	grep -E '^eco |^(wns|tns|worst slack)' $(BUILD)/route/9_eco.log
+	grep -E '^eco:|^(wns|tns)' $(BUILD)/route/9_eco.log
 
 # ---------------------------------------------------------------- checks
 $(BUILD)/place/check.sha256: FORCE | $(BUILD)/place/6_stitch.odb

@@ -129,6 +129,17 @@ proc check_supplies {} {
     check_power_grid -net VSS
 }
 
+# ---------------------------------------------------------------- constraints on new wires
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read. Behind new wires the SDC is read again
+# and the wires are estimated again, since the timer takes a port load that
+# is set later for wrong until then.
+proc read_constraints_on {parasitics} {
+    {*}$parasitics
+    read_constraints
+    {*}$parasitics
+}
+
 # ---------------------------------------------------------------- timing by corner
 # Worst setup and hold slack, and total negative slack, of each group at each
 # corner, to the log and to a report
@@ -151,6 +162,20 @@ proc report_corners {path} {
     puts $file $text
     close $file
     puts $text
+}
+
+# ---------------------------------------------------------------- hold cells
+# Hold repair names its buffers by the pattern of the settings, also when a
+# setup repair inserts them, so the list is taken by name from the design
+proc write_hold_cells {path} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $::hold_cell_pattern [$inst getName]]} { lappend names [$inst getName] }
+    }
+    set file [open $path w]
+    puts $file [join [lsort -dictionary $names] "\n"]
+    close $file
+    puts "hold cells: [llength $names] in $path"
 }
 
 # ---------------------------------------------------------------- stage files

@@ -166,22 +166,12 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 
 # ---------------------------------------------------------------- hold repair
-# Every cell that hold repair adds is listed, for the hold buffer share
 estimate_parasitics -placement
 report_checks -path_delay min -corner $hold_corner -group_path_count 5000 -endpoint_path_count 1 -format end -digits 1 \
     -slack_max $hold_margin > $build/cts/reports/hold_ends_before.rpt
-set before {}
-foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-set hold_cells {}
-foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} { lappend hold_cells [$inst getName] }
-}
-set list [open $build/cts/hold_cells.txt w]
-puts $list [join $hold_cells "\n"]
-close $list
-puts "cts: hold repair added [llength $hold_cells] cells"
+write_hold_cells $build/cts/hold_cells.txt
 
 check_placement
 check_macros

@@ -78,7 +78,7 @@ set channel    [snap $channel_width $macro_grid_x]
 set tile_width [expr {2 * $desc_width + $channel}]
 set tiles      [expr {($banks + 1) / 2}]
 set field      [expr {$tiles * $tile_width}]
-set column     [expr {$desc_height + $wait_height}]
+set column     [expr {$desc_height + $macro_stack_gap + $wait_height}]
 set side_width [expr {$core_width - $field}]
 set west_width [snap [expr {$west_share * $side_width}] $macro_grid_x]
 set east_width [expr {$side_width - $west_width}]
@@ -137,7 +137,7 @@ foreach bank [lsort -integer [dict keys $desc_macros]] {
     place_macro -macro_name [[dict get $desc_macros $bank] getName] \
         -location [list $desc_x $core_ly] -orientation $orient -exact
     place_macro -macro_name [[dict get $wait_macros $bank] getName] \
-        -location [list $wait_x [expr {$core_ly + $desc_height}]] -orientation $orient -exact
+        -location [list $wait_x [expr {$core_ly + $desc_height + $macro_stack_gap}]] -orientation $orient -exact
 }
 
 # ---------------------------------------------------------------- register files
@@ -176,13 +176,14 @@ proc spread_pins {names edge from to} {
     set step [expr {($to - $from) / [llength $names]}]
     set at [expr {$from + $step / 2}]
     foreach name $names {
+        # A pin runs into the die along its layer's direction
         switch $edge {
-            top    { set xy [list $at [expr {[$die yMax] / double($dbu)}]]; set layer $::pin_layer_vertical }
-            bottom { set xy [list $at 0.0];                                 set layer $::pin_layer_vertical }
-            left   { set xy [list 0.0 $at];                                 set layer $::pin_layer_horizontal }
-            right  { set xy [list [expr {[$die xMax] / double($dbu)}] $at]; set layer $::pin_layer_horizontal }
+            top    { set xy [list $at [expr {[$die yMax] / double($dbu)}]]; set layer $::pin_layer_vertical;   set size {0.024 0.240} }
+            bottom { set xy [list $at 0.0];                                 set layer $::pin_layer_vertical;   set size {0.024 0.240} }
+            left   { set xy [list 0.0 $at];                                 set layer $::pin_layer_horizontal; set size {0.240 0.024} }
+            right  { set xy [list [expr {[$die xMax] / double($dbu)}] $at]; set layer $::pin_layer_horizontal; set size {0.240 0.024} }
         }
-        place_pin -pin_name $name -layer $layer -location $xy -pin_size {0.024 0.240} -force_to_die_boundary
+        place_pin -pin_name $name -layer $layer -location $xy -pin_size $size -force_to_die_boundary
         set at [expr {$at + $step}]
     }
 }

@@ -6,6 +6,7 @@ foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
 read_def $::env(IMAGE_DEF)
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.25}]
 
 # Cells, macros and pins, without the supply straps that would hide them.
 # Display controls work only in the viewer, which runs here off screen.
@@ -19,6 +20,6 @@ gui::show {
     gui::set_display_controls "Layers/M4" visible true
     gui::set_display_controls "Layers/M5" visible true
     gui::set_display_controls "Nets/Signal" visible true
-    save_image -resolution 0.25 $::env(IMAGE_PNG)
+    save_image -resolution $resolution $::env(IMAGE_PNG)
     exit
 } false

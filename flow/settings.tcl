@@ -35,6 +35,11 @@ set west_share          0.43
 set regfile_gap         14.04
 set south_west_height   40.0
 
+# Gap between a descriptor memory and the wait-list memory above it. The
+# lowest pin of the wait-list memory lies 0.048 um above its edge, and the
+# router cannot reach it clean against the obstruction of an abutting memory.
+set macro_stack_gap     0.144
+
 # Rows stay this far from every macro edge
 set macro_halo          1.08
 
@@ -77,6 +82,13 @@ set m8_strap_offset      0.0
 set m8_m9_cut_pitch      0.114
 set macro_grid_halo      0.05
 
+# Static drop estimate: supply, limit per rail in percent, switching per
+# cycle and each memory's power at full access rate in mW (estimates)
+set ir_supply_mv         630
+set ir_drop_max          3.0
+set ir_activity          1.0
+set ir_macro_mw          {fakeram_256x128 5.0 fakeram7_256x32 2.0 fakeregfile_128x64 2.0}
+
 # ---------------------------------------------------------------- routing
 # Signals may use M1 to M7. M1 holds the cell pins and rails, so routes start
 # on M2. The clock layers bind the trunk only, the nets that reach no register
@@ -87,7 +99,7 @@ set clock_layers        M5-M7
 # ---------------------------------------------------------------- routing stage
 # Setup miss (ps) at global route beyond which detailed routing is not started
 set route_setup_stop    30
-set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ---------------------------------------------------------------- placement
 set place_density       0.62
@@ -120,8 +132,10 @@ set macro_clock_pins    {clk wclk rclk}
 # Options of the layout tool's own for the tree builder, set by its hooks
 set cts_tool_options    {}
 
-# Hold is repaired at FF to this margin (ps), in both modes
+# Hold is repaired at FF to this margin (ps). The scan inputs are timed too,
+# so shift paths get their hold cells here.
 set hold_margin         10
+set hold_cell_pattern   hold*
 
 # ---------------------------------------------------------------- scan
 set scan_chains_clk     8

@@ -94,7 +94,8 @@ foreach bank $banks {
         if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} { lappend faults "[$inst getName] is not fixed" }
     }
     if {[[$d getBBox] yMin] != [$core yMin]} { lappend faults "[$d getName] is not on the south core edge" }
-    if {[[$w getBBox] yMin] != [[$d getBBox] yMax] || [pin_edge $w] != [pin_edge $d]} {
+    set gap [expr {round($macro_stack_gap * $dbu)}]
+    if {[[$w getBBox] yMin] != [[$d getBBox] yMax] + $gap || [pin_edge $w] != [pin_edge $d]} {
         lappend faults "[$w getName] is not directly north of its descriptor memory"
     }
     if {$bank % 2 == 0 && [dict exists $desc [expr {$bank + 1}]]} {
