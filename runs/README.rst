@@ -7,9 +7,10 @@ DIVOT-CXS run records
 
 Each run that decided something has a record in this folder. The runs are
 listed in the following table, oldest first. WNS, TNS and hold are in ns in
-mode ``func`` at SS, overflow is that of a global route of the placed design,
-and area is the standard-cell area with the share of the core that cells and
-macros fill. A dash marks a figure that the stage reached does not give.
+mode ``func`` at SS (hold at FF from the clock tree on), overflow is that of
+a global route of the placed design, and area is the standard-cell area with
+the share of the core that cells and macros fill. Routed figures are from
+extracted wires. A dash marks a figure that the stage reached does not give.
 
 ==========================  =============  ======  ===  ======  ========  ===  ===============
 Record                      Stage reached  WNS     TNS  Hold    Overflow  DRC  Area
@@ -19,6 +20,9 @@ Record                      Stage reached  WNS     TNS  Hold    Overflow  DRC  A
 ``first_synthesis.rst``     synthesis      --      --   --      --        --   15,734 um2, 56%
 ``first_placement.rst``     stitching      +0.070  0    +0.033  0         --   18,410 um2, 61%
 ``six_banks.rst``           stitching      +0.117  0    +0.031  0         --   14,235 um2, 61%
+``m8_m9_grid.rst``          power grid     --      --   --      --        --   --
+``clock_tree.rst``          clock tree     +0.019  0    +0.010  --        --   --
+``first_route.rst``         GDS            +0.138  0    -0.018  0         0    15,001 um2, 63%
 ==========================  =============  ======  ===  ======  ========  ===  ===============
 
 2 Conditions
