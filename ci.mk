@@ -1,0 +1,72 @@
+# =============================================================================
+# ci.mk : continuous integration sequence
+# =============================================================================
+
+include Makefile
+
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+
+# ---------------------------------------------------------------- steps
+# The sign-off command's function checks run beside the layout steps, which
+# keep to one make branch because their stamps are shared.
+CI_STEPS := ci-function ci-layout
+
+.PHONY: ci $(CI_STEPS) ci-scan
+
+ci:
+	@rm -f $(BUILD)/ci/*.pass
+	@mkdir -p $(BUILD)/ci
+	$(MAKE) -f ci.mk -j2 --no-print-directory $(CI_STEPS)
+	@passed=$$(ls $(BUILD)/ci/*.pass | wc -l); \
+	 echo "$$passed passed, 0 failed"
+
+# ---------------------------------------------------------------- function
+ci-function:
+	@mkdir -p $(BUILD)/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff_function > $(BUILD)/ci/function.log 2>&1 \
+	    || { tail -40 $(BUILD)/ci/function.log; exit 1; }
+	tail -12 $(BUILD)/ci/function.log
+	@touch $(BUILD)/ci/function.pass
+
+# ---------------------------------------------------------------- layout through global placement
+ci-layout:
+	@mkdir -p $(BUILD)/ci
+	$(MAKE) --no-print-directory flow
+	@touch $(BUILD)/ci/flow.pass
+	$(MAKE) --no-print-directory check-cases flow-cases
+	@touch $(BUILD)/ci/cases.pass
+	$(MAKE) --no-print-directory early
+	@touch $(BUILD)/ci/early.pass
+	$(MAKE) --no-print-directory eqcheck
+	@touch $(BUILD)/ci/equivalence.pass
+	$(MAKE) -f ci.mk --no-print-directory ci-scan
+	@touch $(BUILD)/ci/scan.pass
+
+# ---------------------------------------------------------------- scan and reset state
+ci-scan:
+	python3 scripts/scan_shift.py --netlist $(BUILD)/place/$(DESIGN_TOP).v
+	python3 scripts/scan_shift.py --netlist $(BUILD)/place/$(DESIGN_TOP).v --case tests/cases/scan_broken_chain.py
+	scripts/xcheck.sh --strict
+	scripts/xcheck.sh --strict --case tests/cases/xcheck_cxs_egress_lane.sv
+
+# ---------------------------------------------------------------- whole sign-off, outside CI
+# One whole run at a time: it needs most of the machine's memory.
+.PHONY: signoff model scan-shift xcheck
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1 \
+	    || { tail -60 $(BUILD)/signoff.log; exit 1; }
+	tail -60 $(BUILD)/signoff.log
+	python3 scripts/scan_shift.py --netlist $(BUILD)/final/$(DESIGN_TOP).v
+	scripts/xcheck.sh --strict
+
+scan-shift: $(BUILD)/place/6_stitch.odb
+	python3 scripts/scan_shift.py --netlist $(BUILD)/place/$(DESIGN_TOP).v
+
+xcheck:
+	scripts/xcheck.sh --strict
+
+# ---------------------------------------------------------------- protocol models, outside CI
+model:
+	$(MAKE) -C model model
