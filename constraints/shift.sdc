@@ -70,6 +70,11 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # delay. The output budget of ring_out does not apply to this drop.
 set_false_path -setup -from [get_ports ring_rst_n] -to [get_ports {ring_out[*]}]
 
+# The same holds for rst_n and the ready and valid outputs that it drops. The
+# bound of one core period cannot cover the 4 ns output budget of shift, and
+# the tester keeps rst_n inactive through a shift.
+set_false_path -setup -from [get_ports rst_n] -to [get_ports {s_desc_tready comp0_ready comp1_ready m_cmd0_tvalid m_cmd1_tvalid}]
+
 # ---------------------------------------------------------------- clk and ring_clk crossing
 # No chain mixes the two clocks, so shift adds no crossing. The functional
 # handshake paths keep their bound of one core period and no hold check.
