@@ -90,8 +90,40 @@ their whole length, adds 5 mW for each descriptor memory and 2 mW for each
 other memory, and totals 187 mW at full activity. The figure at 0.2 is of
 the run before the pin and memory gap fixes, on the same grid.
 
-4 Open
+4 Sign-off timing
+=================
+
+Sign-off's slack, electrical and clocks groups were run on the final DEF
+and GDS (``--only slack,electrical,clocks``). Its figures are given in the
+following table.
+
+=====================================  ==============================
+Item                                   Sign-off
+=====================================  ==============================
+setup/func/SS                          +46.3 ps (bank 1 entry slot to descriptor address)
+hold/func/FF                           +7.9 ps (scan input of a bank payload flop)
+hold/func/SS                           +27.2 ps
+output_hold/func/FF                    +43.6 ps
+setup/shift/SS                         +231 ps
+output_setup/shift, every corner       -3.38 ns at SS, 5 of 288 endpoints
+slew/func/SS and slew/shift/SS         4 pins over 0.32 ns (0.384 ns)
+capacitance, port buffers              pass
+=====================================  ==============================
+
+Sign-off finds no hold miss at the input ports, so the misses of the flow's
+own fresh session (section 5) are not seen there. The shift output failure
+is rst_n's bound of 1.1 ns held against the 4 ns output budget of shift at
+the five ready and valid outputs that the reset drops. The shift SDC now
+frees those outputs from the reset's setup bound, as it already did for
+``ring_out``. The timer of the flow shows no path left there, and the other
+paths to ``m_cmd0_tvalid`` meet by 5.6 ns. Sign-off was not run again on it.
+
+5 Open
 ======
+
+The four slew misses at SS (``_116927_/A1``, ``_116965_/A1`` and two more)
+were not repaired. The ECO stage repairs timing only and would need a
+design repair for them.
 
 Hold at the input ports is not closed. The ECO stage repaired 27 endpoints
 and its own timing after routing showed no miss, but a fresh session on the
