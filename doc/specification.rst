@@ -404,31 +404,37 @@ RTL freeze and outline
 ----------------------
 
 The outline is derived from the synthesized standard-cell area and the macro
-area at a starting utilization of 56% and an aspect ratio of 2:1. At six banks
-the standard cells take 12,182 um2 (LEF area, run record ``six_banks.rst``).
-The macro area follows from the LEF sizes of 16.72 x 84.00, 8.36 x 42.00 and
-8.36 x 33.60 um:
+area at a starting utilization of 56% and an aspect ratio of 2:1. The frozen
+RTL at six banks synthesizes to 94,796 cells, 18,145 of them flip-flops, and
+the standard cells take 13,040.9 um2 (LEF area, floorplan stage of the frozen
+RTL). The macro area follows from the LEF sizes of 16.72 x 84.00, 8.36 x 42.00
+and 8.36 x 33.60 um:
 
-    6 x 1,404.48 + 6 x 351.12 + 2 x 280.90 = 11,095.39 um2
+    6 x 1,404.48 + 6 x 351.12 + 2 x 280.90 = 11,095.4 um2
 
-The core area is then (12,182 + 11,095) / 0.56 = 41,567 um2. At 2:1 the width
-is the square root of 2 x 41,567, or 288.33 um, rounded up to two sites
-(0.108 um) as 288.36 um. The height is 41,567 / 288.36 = 144.15 um, rounded
-up to whole rows of 0.27 um as 144.18 um (534 rows). The die adds 1.08 um on
-the west and east and 2.16 um on the south and north, so that the core stands
-on whole rows and the memory pins on M4 tracks. The resulting outline is given
-in the following table.
+The core area is then (13,040.9 + 11,095.4) / 0.56 = 43,100.5 um2. At 2:1 the
+width is the square root of 2 x 43,100.5, or 293.60 um, rounded up to two
+sites (0.108 um) as 293.652 um. The height is 43,100.5 / 293.652 = 146.77 um,
+rounded up to whole rows of 0.27 um as 146.88 um (544 rows). The die adds
+1.08 um on the west and east and 2.16 um on the south and north, so that the
+core stands on whole rows and the memory pins on M4 tracks. The resulting
+outline is given in the following table.
 
 ==========================  ==========================================
 Figure                      Value
 ==========================  ==========================================
-Die                         290.52 x 148.50 um
-Core                        288.36 x 144.18 um, lower left at (1.08, 2.16) um
-Rows                        534 of 0.27 um
+Die                         295.812 x 151.20 um
+Core                        293.652 x 146.88 um, lower left at (1.08, 2.16) um
+Rows                        544 of 0.27 um
 Bank field                  3 x 57.42 = 172.25 um
-West, east, north strip     49.90, 66.22 and 18.18 um
-Utilization                 56.0% at the start, 61% placed
+West, east, north strip     52.16, 69.24 and 20.74 um
+Utilization                 56.0% at the start
 ==========================  ==========================================
+
+The release queue of four entries that the workload's release rate needed was
+the last change before the freeze, and it is the reason why the frozen cell
+area is 858.9 um2 larger than that of the first six-bank synthesis
+(``six_banks.rst``).
 
 From the freeze on, the outline stays fixed as the core width and height of
 the layout settings and no longer follows the synthesized area, so a later

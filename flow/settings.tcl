@@ -16,7 +16,7 @@ set regfile_master      fakeregfile_128x64
 # At RTL freeze the outline is fixed here as {width height} in um.
 set utilization         0.56
 set aspect_ratio        2.0
-set core_size           {}
+set core_size           {293.652 146.88}
 
 # Die margins keep the core on whole rows and macro pins on M4 tracks (2.16 um)
 set core_margin_x       1.08

@@ -79,3 +79,16 @@ scheme = "other"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "a synchronizer's output asserts with the pin, so that ready and valid ports drop at once; every register behind it is cleared synchronously on the following edges while the reset is held, and release reaches them only through the two-flop synchronizer"
+
+# ---------------------------------------------------------------- outline, fixed at RTL freeze
+# 13,040.9 um2 of cells and 11,095.4 um2 of macros at 56% and 2:1, as the
+# specification derives it.
+[[goal]]
+figure = "core_width_um"
+min    = 293.60
+max    = 293.70
+
+[[goal]]
+figure = "core_height_um"
+min    = 146.83
+max    = 146.93
