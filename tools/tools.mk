@@ -37,7 +37,7 @@ endef
 EQCHECK          := eqcheck
 EQCHECK_BUDGET_S := 1800
 
-define run_eqcheck
+define run_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(SYNTH) ref --top $(DESIGN_TOP) --unit-per-file --threads $(THREADS) \
 	    $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
