@@ -45,7 +45,7 @@ export SDC SYN_DIR NETLIST
 include tools/tools.mk
 
 # ---------------------------------------------------------------- targets
-.PHONY: all synth floorplan place cts route final gds final-image picture eco ir ir-cases shares-cases check check-cases flow-cases early eqcheck flow image congestion clean FORCE
+.PHONY: all synth floorplan place cts route final gds final-image picture eco ir ir-cases shares-cases check check-cases flow-cases early equivalence flow image congestion clean FORCE
 all: flow
 
 synth:     $(BUILD)/syn/$(DESIGN_TOP).v
@@ -61,7 +61,7 @@ picture:   $(BUILD)/final/picture.png
 eco:       $(BUILD)/route/9_eco.odb
 check:     $(BUILD)/place/check.pass
 early:     $(BUILD)/signoff_early/pass
-eqcheck:   $(BUILD)/eqcheck/pass
+equivalence: $(BUILD)/equivalence/pass
 flow:      place check
 image:     $(BUILD)/place/layout.png
 congestion: $(BUILD)/place/congestion.log
@@ -259,8 +259,8 @@ $(BUILD)/signoff_early/pass: $(BUILD)/place/6_stitch.odb
 	tail -1 $(BUILD)/signoff_early.log
 	touch $@
 
-$(BUILD)/eqcheck/pass: $(BUILD)/place/6_stitch.odb
-	$(call run_eqcheck,$(BUILD)/eqcheck,$(BUILD)/place/$(DESIGN_TOP).v,$(BUILD)/syn/stages)
+$(BUILD)/equivalence/pass: $(BUILD)/place/6_stitch.odb
+	$(call run_equivalence,$(BUILD)/equivalence,$(BUILD)/place/$(DESIGN_TOP).v,$(BUILD)/syn/stages)
 	touch $@
 
 # ---------------------------------------------------------------- congestion and picture
@@ -274,4 +274,4 @@ $(BUILD)/place/layout.png: $(BUILD)/place/6_stitch.odb flow/image.tcl
 	    openroad -no_init -exit flow/image.tcl > $(BUILD)/place/image.log 2>&1
 
 clean:
-	rm -rf $(BUILD)/syn $(BUILD)/fp $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/eqcheck $(BUILD)/signoff_early
+	rm -rf $(BUILD)/syn $(BUILD)/fp $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/equivalence $(BUILD)/signoff_early

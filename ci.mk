@@ -38,7 +38,7 @@ ci-layout:
 	@touch $(BUILD)/ci/cases.pass
 	$(MAKE) --no-print-directory early
 	@touch $(BUILD)/ci/early.pass
-	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory equivalence
 	@touch $(BUILD)/ci/equivalence.pass
 	$(MAKE) -f ci.mk --no-print-directory ci-scan
 	@touch $(BUILD)/ci/scan.pass
