@@ -218,7 +218,7 @@ module divot_cxs_tb;
   bit     last_read_valid = 1'b0;
 
   // =============================================================================
-  // Helpers
+  // Tasks and functions
   // =============================================================================
 
   function automatic void fail(string text);

@@ -324,7 +324,7 @@ module tb_scoreboard;
     end
   endtask
 
-  // ---------------------------------------------------------------- stimulus helpers
+  // ---------------------------------------------------------------- stimulus tasks
   int slot_range = 8;
   int count_max = 3;
   int load = 50;

@@ -39,7 +39,7 @@ static std::mt19937 rng(12345);
     }                                                                       \
   } while (0)
 
-// ---------------------------------------------------------------- bit helpers
+// ---------------------------------------------------------------- bit functions
 static void set_bits(uint32_t *words, int lsb, int width, uint32_t value) {
   for (int i = 0; i < width; i++) {
     int bit = lsb + i;
