@@ -117,8 +117,9 @@ and the test or run that covers it. Testbench runs are named by their
        fit check. Any count other than 8 needs its own arrangement before RTL
        freeze. The written check also rules out 7 banks, whose north strip
        is 10 to 14 um high against the 18 um needed.
-     - Fit check table in the specification (section 7.4). Floorplan check
-       in CI at the chosen count (planned).
+     - Trial synthesis of every count with the floorplan's fit check
+       (run record ``first_synthesis.rst``). Floorplan check in CI at the
+       chosen count (``scripts/check_floorplan.tcl``).
    * - DR-10 Pair channel too narrow
      - Two engines need about 1,300 um2 before clock tree, repair and hold
        buffers, against a 16 x 126 um channel of 2,016 um2 that also carries
@@ -126,21 +127,23 @@ and the test or run that covers it. Testbench runs are named by their
      - serious
      - Channels of 24 um, narrower side regions, and the slot-state flops
        behind the wait-list memories.
-     - Placement density and congestion maps of the trial placement
-       (planned).
+     - Trial placement at six banks, global route with no overflow and the
+       tightest area at 113% (run record ``six_banks.rst``).
    * - DR-11 Cycle budget
      - The plan's 1,040 ps for logic ignored clock-to-output and setup
        (about 910 ps). An arbiter at the east edge put the crossbar path from
        the west-most bank at about 910 ps.
      - minor
      - Corrected budget, and the arbiter at the middle of the bank field.
-     - Placed timing report of the crossbar path, trial placement (planned).
+     - Placed timing of the trial placement, whose worst path runs through
+       the crossbar's grant with +77 ps (run record ``six_banks.rst``).
    * - DR-12 Routing layers
      - M7 is vertical, so east and west runs over the macros have only M6.
      - minor
      - M6 for the runs over the macros, M5 and M7 for the drops into the
        channels.
-     - Global-route congestion map (planned).
+     - Global route of the routed design with no overflow (run record
+       ``first_route.rst``).
    * - DR-13 Broadcast overflow
      - An arm that found its count reached gave a clear and a wakeup, which
        with a wakeup from the other register file made three events for a
@@ -155,7 +158,8 @@ and the test or run that covers it. Testbench runs are named by their
        and its enable logic untested.
      - minor
      - ``scan_en`` drives the test pin.
-     - Scan shift simulation (planned).
+     - Scan shift simulation through all nine chains (run record
+       ``scan_and_xcheck.rst``).
    * - DR-15 Reset paths in capture
      - The ``func`` case analysis removes the reset bypass that
        ``test_mode`` selects, so those paths are untimed in capture.
@@ -230,7 +234,7 @@ the fixes taken are given in the following table.
        synchronizer, and only the last is read. After a core reset the core
        ignores a request until it has seen it low.
      - ``reset``: core reset at points through a pending write and read.
-       Clock-domain crossing check of sign-off (planned).
+       Sign-off's crossing check (run record ``first_signoff.rst``).
    * - DR-22 Early completion lost after reset
      - After a core reset the first completion of a slot reaches the
        scoreboard before its arm. The uninitialized word reads as the same
