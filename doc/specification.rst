@@ -795,10 +795,14 @@ Mutation check
 --------------
 
 The sign-off mutation check inserts single faults into the RTL, 30 anywhere
-in the logic and 20 in control logic, and runs the testbench on each. The
-testbench caught at least 28 of the 30 and at least 16 of the 20. Five faults
-survived the last run, four in a bank's slot state and one in the crossbar's
-round-robin pointer, and they are being answered with tests that reach them.
+in the logic and 20 in control logic, and runs the testbench on each. In
+the whole sign-off of the frozen RTL (run record ``first_signoff.rst``) every
+one of the 30 was caught and 16 of the 20. The four survivors lie in the bank
+engine's control logic: the walker's wait flag after a take, the group
+scan's group flag and found bit, and the reset value of one release queue
+valid bit. Three earlier survivors (a stack bit, a woken-bit lookup and the
+crossbar's round-robin pointer) are caught since the testbench gained the
+cases that reach them. The survivors are open and need better tests.
 
 Message model
 -------------
