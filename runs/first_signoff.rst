@@ -1,6 +1,6 @@
-=====================================
+======================================
 First whole sign-off of the frozen RTL
-=====================================
+======================================
 
 1 Run
 =====
@@ -91,12 +91,18 @@ took 66 minutes on this machine.
 
 The ``rtl`` check's reading of the RTL was killed by the kernel (exit -9)
 while a hold ECO of the same database ran beside the sign-off and the memory
-in use reached 37 GB of 48. The check was run again alone (section 4). The
+in use reached 37 GB of 48. The check was run again alone (below). The
 ECO was not needed: sign-off's own hold analysis of the routed database
 without it passes at every corner, although the flow's last report had shown
 -8.9 ps at FF.
 
-@RTL@
+The ``rtl`` check, run again alone on the same build
+(``signoff run signoff/divot_cxs.toml --only rtl``, 41 minutes, up to about
+34 GB), proved the final netlist against the RTL: 6 of its 7 items passed,
+and the seventh only asked for the pending row that named it to be removed,
+which was done. Every check of the sign-off has therefore passed on this
+build, but in two runs, so no single whole run has yet ended
+``SIGNOFF PASS``.
 
 4 Notes and what was not checked
 ================================
