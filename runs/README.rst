@@ -23,6 +23,7 @@ Record                      Stage reached  WNS     TNS  Hold    Overflow  DRC  A
 ``m8_m9_grid.rst``          power grid     --      --   --      --        --   --
 ``clock_tree.rst``          clock tree     +0.019  0    +0.010  --        --   --
 ``first_route.rst``         GDS            +0.138  0    -0.018  0         0    15,001 um2, 63%
+``release_rate.rst``        simulation     --      --   --      --        --   --
 ``rtl_freeze.rst``          synthesis      --      --   --      --        --   13,041 um2, 56%
 ``first_signoff.rst``       sign-off       +0.056  0    +0.008  0         0    15,836 um2, 63%
 ==========================  =============  ======  ===  ======  ========  ===  ===============
