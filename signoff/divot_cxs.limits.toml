@@ -89,3 +89,15 @@ min = 2.0
 [[goal]]
 figure = "bench_wakeup_cycles"        # FIGURE wakeup_cycles, completion port to egress port, no contention
 max = 9
+
+# ---------------------------------------------------------------- outline, fixed at RTL freeze
+# Die from the frozen cell and macro area at 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 44727.0
+
+[[goal]]
+figure = "die_aspect"                 # the block outline is a 2:1 rectangle
+value = "die_width_um / die_height_um"
+min = 1.995
+max = 2.005
