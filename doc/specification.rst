@@ -23,7 +23,7 @@ is specified in the DIVOT-CXS interface document, and the bank pipeline in the
 descriptor bank engine document.
 
 The main figures are given in the following table. The cell counts and the
-outline come from the placement at six banks (run record ``six_banks.rst``).
+outline are those of the frozen RTL (section RTL freeze and outline).
 
 ==============================  ================================================
 Figure                          Value
@@ -38,9 +38,10 @@ Intake rate                     2 descriptors a cycle
 Release rate                    2 commands a cycle, sustained
 Completion to release           at most 9 cycles without contention
 Macros                          14 (6 + 6 + 2)
-Standard cells                  89,914 after synthesis, of which 16,639
-                                flip-flops, 12,182 um2
-Core outline                    288.36 x 144.18 um, 56% at the start of
+Standard cells                  94,782 after synthesis, of which 18,100
+                                flip-flops, 13,040.9 um2 (frozen RTL)
+Outline                         die 298.08 x 149.04 um (2:1), core
+                                293.652 x 146.88 um, 56% at the start of
                                 placement
 ==============================  ================================================
 
@@ -415,21 +416,47 @@ and 8.36 x 33.60 um:
 The core area is then (13,040.9 + 11,095.4) / 0.56 = 43,100.5 um2. At 2:1 the
 width is the square root of 2 x 43,100.5, or 293.60 um, rounded up to two
 sites (0.108 um) as 293.652 um. The height is 43,100.5 / 293.652 = 146.77 um,
-rounded up to whole rows of 0.27 um as 146.88 um (544 rows). The die adds
-1.08 um on the west and east and 2.16 um on the south and north, so that the
-core stands on whole rows and the memory pins on M4 tracks. The resulting
-outline is given in the following table.
+rounded up to whole rows of 0.27 um as 146.88 um (544 rows).
+
+The die is the block's outline for chip integration and must be a 2:1
+rectangle, within 1.995 to 2.005, of at most 44,727 um2 (the frozen cell and
+macro area at 56%). The core keeps its size, so only the margins around it
+are chosen. The core's lower left corner must stay on whole rows from the die
+origin, because the M2 tracks repeat every 0.27 um, and on the 0.108 um grid
+of the sites and the M1 and M3 tracks. A margin of 1.08 um (four rows) on the
+south and north gives a die height of 146.88 + 2 x 1.08 = 149.04 um, and
+twice that is 298.08 um. The west margin of 2.16 um keeps the core on the
+0.108 um grid, and the east margin takes the rest, 298.08 - 2.16 - 293.652 =
+2.268 um, since nothing beyond the core's east edge needs a grid. The die is
+then 298.08 x 149.04 um, exactly 2:1, and 44,425.8 um2.
+
+The memories' pins on M4 must lie on its tracks, which repeat every 0.048 um
+from the die origin. A memory origin must therefore lie on a multiple of
+0.048 um in y, which the core's south edge at 1.08 um is not. The
+descriptor memories stand 0.024 um above it, at y = 1.104 um, and the
+wait-list memories 0.144 um above them as before. The register files stand on
+multiples of 2.16 um, which serve both grids. The north strip above the
+macro column shrinks by the same 0.024 um.
+
+The resulting outline is given in the following table.
 
 ==========================  ==========================================
 Figure                      Value
 ==========================  ==========================================
-Die                         295.812 x 151.20 um
-Core                        293.652 x 146.88 um, lower left at (1.08, 2.16) um
+Die                         298.08 x 149.04 um, 2:1, 44,425.8 um2
+Core                        293.652 x 146.88 um, lower left at (2.16, 1.08) um
+Margins                     2.16 west, 2.268 east, 1.08 south and north (um)
 Rows                        544 of 0.27 um
+Macro column                from y = 1.104 um, 84 + 0.144 + 42 = 126.144 um
 Bank field                  3 x 57.42 = 172.25 um
-West, east, north strip     52.16, 69.24 and 20.74 um
+West, east, north strip     52.16, 69.24 and 20.71 um
 Utilization                 56.0% at the start
 ==========================  ==========================================
+
+The first die of the freeze, 295.812 x 151.20 um with margins of 1.08 and
+2.16 um, was 1.956:1 and was replaced by this one before the first signed
+layout. The core, the rows and the placement of every region are the same in
+both.
 
 The release queue of four entries that the workload's release rate needed was
 the last change before the freeze, and it is the reason why the frozen cell
@@ -441,7 +468,18 @@ the layout settings and no longer follows the synthesized area, so a later
 change of the cell area shows as utilization. An RTL change after the freeze
 needs a reason from a report, a review or a failing test.
 
-Frozen at commit: (see README)
+The RTL was frozen at commit 31f40d1.
+
+The plan's size of about 50,000 cells was an estimate made before any
+synthesis, and the frozen design has 94,782 standard cells after synthesis,
+within the ceiling of 100,000. Two causes account for most of the difference.
+The kit's flip-flops have only an inverted output and no enable, so a
+register bit with an enable costs a flip-flop, an output inverter and a
+feedback multiplexer. The synthesized netlist holds 18,100 flip-flops,
+16,915 ``INVx1`` and 15,322 ``AO32x1``, which makes about 50,000 cells before
+any other logic. Half of the flip-flops are the slot-state bits of the banks
+(1,536 a bank, 9,216 at six banks). Six banks is the smallest count allowed,
+and nothing was cut from the function or added to it to reach a size.
 
 Clock tree and power
 ====================

@@ -78,7 +78,8 @@ set channel    [snap $channel_width $macro_grid_x]
 set tile_width [expr {2 * $desc_width + $channel}]
 set tiles      [expr {($banks + 1) / 2}]
 set field      [expr {$tiles * $tile_width}]
-set column     [expr {$desc_height + $macro_stack_gap + $wait_height}]
+set macro_lift [expr {[snap_up $core_margin_bottom $macro_pin_grid_y] - $core_margin_bottom}]
+set column     [expr {$macro_lift + $desc_height + $macro_stack_gap + $wait_height}]
 set side_width [expr {$core_width - $field}]
 set west_width [snap [expr {$west_share * $side_width}] $macro_grid_x]
 set east_width [expr {$side_width - $west_width}]
@@ -109,12 +110,20 @@ if {[llength $misfits]} {
 }
 
 # ---------------------------------------------------------------- die and rows
-set core_lx $core_margin_x
-set core_ly $core_margin_y
+set core_lx $core_margin_left
+set core_ly $core_margin_bottom
 set core_ux [expr {$core_lx + $core_width}]
 set core_uy [expr {$core_ly + $core_height}]
+set die_ux  [expr {$core_ux + $core_margin_right}]
+set die_uy  [expr {$core_uy + $core_margin_top}]
+set die_aspect [expr {$die_ux / $die_uy}]
+puts [format "floorplan: die %.3f x %.3f um, %.1f um2, %.4f to 1" $die_ux $die_uy [expr {$die_ux * $die_uy}] $die_aspect]
+if {$die_aspect < $die_aspect_min || $die_aspect > $die_aspect_max || $die_ux * $die_uy > $die_area_max} {
+    error [format "floorplan: die %.3f x %.3f um misses its outline (aspect %.3f to %.3f, at most %.0f um2)" \
+        $die_ux $die_uy $die_aspect_min $die_aspect_max $die_area_max]
+}
 initialize_floorplan -site $site_name \
-    -die_area  [list 0 0 [expr {$core_ux + $core_margin_x}] [expr {$core_uy + $core_margin_y}]] \
+    -die_area  [list 0 0 $die_ux $die_uy] \
     -core_area [list $core_lx $core_ly $core_ux $core_uy]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
@@ -123,6 +132,9 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # into the shared channel. Wait-list memories stand on the channel side of
 # their descriptor memory, and the slot-state flops fill the space behind them.
 set field_lx [expr {$core_lx + $west_width}]
+# The descriptor memories stand on the first M4 track line at or above the
+# south core edge (0.024 um above it), so that their pins sit on tracks
+set macro_ly  [expr {$core_ly + $macro_lift}]
 foreach bank [lsort -integer [dict keys $desc_macros]] {
     set tile_lx [expr {$field_lx + ($bank / 2) * $tile_width}]
     if {$bank % 2 == 0} {
@@ -135,9 +147,9 @@ foreach bank [lsort -integer [dict keys $desc_macros]] {
         set orient R0
     }
     place_macro -macro_name [[dict get $desc_macros $bank] getName] \
-        -location [list $desc_x $core_ly] -orientation $orient -exact
+        -location [list $desc_x $macro_ly] -orientation $orient -exact
     place_macro -macro_name [[dict get $wait_macros $bank] getName] \
-        -location [list $wait_x [expr {$core_ly + $desc_height + $macro_stack_gap}]] -orientation $orient -exact
+        -location [list $wait_x [expr {$macro_ly + $desc_height + $macro_stack_gap}]] -orientation $orient -exact
 }
 
 # ---------------------------------------------------------------- register files

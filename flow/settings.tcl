@@ -18,10 +18,24 @@ set utilization         0.56
 set aspect_ratio        2.0
 set core_size           {293.652 146.88}
 
-# Die margins keep the core on whole rows and macro pins on M4 tracks (2.16 um)
-set core_margin_x       1.08
-set core_margin_y       2.16
+# The die is the block's outline and a 2:1 rectangle around the frozen core.
+# The core's lower left corner stays on whole rows (0.27 um, the period of
+# the M2 tracks) and on the M1 and M3 track and site grid (0.108 um). The
+# right margin alone is free of grids and makes the width twice the height:
+# die 298.08 x 149.04 um (specification, section RTL freeze and outline).
+set core_margin_left    2.160
+set core_margin_right   2.268
+set core_margin_bottom  1.080
+set core_margin_top     1.080
+set die_aspect_min      1.995
+set die_aspect_max      2.005
+set die_area_max        44727.0
+
+# Macro origins lie on multiples of these from the die origin: 0.108 um in x,
+# and in y the M4 track pitch (0.048 um), on which the memories' pins then
+# sit. Register files keep to 2.16 um, a whole number of rows as well.
 set macro_grid_x        0.108
+set macro_pin_grid_y    0.048
 set macro_grid_y        2.160
 
 # Bank pair tile: two descriptor memories with their pin edges on one channel
@@ -131,6 +145,11 @@ set macro_clock_pins    {clk wclk rclk}
 
 # Options of the layout tool's own for the tree builder, set by its hooks
 set cts_tool_options    {}
+
+# Limits of the clock report (ps): latest arrival at a flop or memory clock
+# pin, and spread over all of them
+set insertion_max       350
+set skew_max            80
 
 # Hold is repaired at FF to this margin (ps). The scan inputs are timed too,
 # so shift paths get their hold cells here.

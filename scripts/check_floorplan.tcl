@@ -71,6 +71,24 @@ if {abs($ratio - $aspect_ratio) > 0.02} {
 }
 result utilization $faults [format "%.3f of a %.2f x %.2f um core" $start_utilization [um [$core dx]] [um [$core dy]]]
 
+# ---------------------------------------------------------------- die outline
+# The die is the block's outline: a 2:1 rectangle within the area goal
+set faults {}
+set die_aspect [expr {double([$die dx]) / [$die dy]}]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+if {$die_aspect < $die_aspect_min || $die_aspect > $die_aspect_max} {
+    lappend faults [format "die %.3f x %.3f um is %.4f to 1, not %.3f to %.3f" \
+        [um [$die dx]] [um [$die dy]] $die_aspect $die_aspect_min $die_aspect_max]
+}
+if {$die_area > $die_area_max} {
+    lappend faults [format "die area %.1f um2 over %.1f" $die_area $die_area_max]
+}
+if {[$die xMin] != 0 || [$die yMin] != 0} {
+    lappend faults "die origin is not 0 0"
+}
+result outline $faults [format "die %.3f x %.3f um, %.4f to 1, %.1f um2" \
+    [um [$die dx]] [um [$die dy]] $die_aspect $die_area]
+
 # ---------------------------------------------------------------- macro places and orientation
 # Descriptor memories flush with the south edge, even banks mirrored so that
 # both pin edges of a pair face one channel, wait-list memories directly north
@@ -93,7 +111,12 @@ foreach bank $banks {
         if {[$inst getOrient] ne $want} { lappend faults "[$inst getName] is [$inst getOrient], not $want" }
         if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} { lappend faults "[$inst getName] is not fixed" }
     }
-    if {[[$d getBBox] yMin] != [$core yMin]} { lappend faults "[$d getName] is not on the south core edge" }
+    # On the first M4 track line at or above the south core edge
+    set lift [expr {[[$d getBBox] yMin] - [$core yMin]}]
+    set grid [expr {round($macro_pin_grid_y * $dbu)}]
+    if {$lift < 0 || $lift >= $grid || [[$d getBBox] yMin] % $grid != 0} {
+        lappend faults "[$d getName] is not on the south core edge's first M4 track line"
+    }
     set gap [expr {round($macro_stack_gap * $dbu)}]
     if {[[$w getBBox] yMin] != [[$d getBBox] yMax] + $gap || [pin_edge $w] != [pin_edge $d]} {
         lappend faults "[$w getName] is not directly north of its descriptor memory"

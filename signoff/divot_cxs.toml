@@ -92,3 +92,14 @@ max    = 293.70
 figure = "core_height_um"
 min    = 146.83
 max    = 146.93
+
+# The die around it, 2:1 with margins on whole rows and site grids
+[[goal]]
+figure = "die_width_um"
+min    = 298.03
+max    = 298.13
+
+[[goal]]
+figure = "die_height_um"
+min    = 148.99
+max    = 149.09
