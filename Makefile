@@ -45,7 +45,7 @@ export SDC SYN_DIR NETLIST
 include tools/tools.mk
 
 # ---------------------------------------------------------------- targets
-.PHONY: all synth floorplan place cts route final gds final-image picture eco ir ir-cases shares-cases check check-cases flow-cases early equivalence flow image congestion clean FORCE
+.PHONY: all synth floorplan place cts route final gds final-image picture eco ir ir-cases shares-cases clock-cases check check-cases flow-cases early equivalence own-checks signoff flow image congestion clean FORCE
 all: flow
 
 synth:     $(BUILD)/syn/$(DESIGN_TOP).v
@@ -140,10 +140,9 @@ $(BUILD)/route/8_route.odb: $(BUILD)/route/8_route.sha256
 	$(call run_pnr,flow/route.tcl,$(BUILD)/route/8_route.log)
 	grep -E '^(wns|tns)|^route:' $(BUILD)/route/8_route.log
 
-# The hand-off files come from the routed design, or from its ECO with
-# make final FINAL_STAGE=eco
-FINAL_STAGE ?= route
-FINAL_INPUT := $(if $(filter eco,$(FINAL_STAGE)),$(BUILD)/route/9_eco.odb,$(BUILD)/route/8_route.odb)
+# The hand-off files and the signed database come from the ECO stage on the
+# routed design, which always runs
+FINAL_INPUT := $(BUILD)/route/9_eco.odb
 
 $(BUILD)/final/inputs.sha256: FORCE | $(FINAL_INPUT)
 	$(call stamp,$(FINAL_INPUT) flow/final.tcl $(FLOW_COMMON),$(FINAL_INPUT))
@@ -166,10 +165,13 @@ $(BUILD)/final/layout.png: $(BUILD)/final/$(DESIGN_TOP).def flow/image.tcl
 
 # Clock arrival by flop group and memory pin, and the hold and SLVT shares,
 # on the routed design
-$(BUILD)/final/clock_report.txt: $(BUILD)/final/$(DESIGN_TOP).def scripts/clock_report.tcl
-	CLOCK_DB=$(BUILD)/final/$(DESIGN_TOP).odb CLOCK_REPORT=$@.new $(call run_pnr,scripts/clock_report.tcl,$(BUILD)/final/clock_report.log)
-	mv $@.new $@
-	grep '^clk at' $@
+$(BUILD)/final/clock_report.txt: $(BUILD)/final/$(DESIGN_TOP).def scripts/clock_report.tcl flow/settings.tcl
+	CLOCK_DB=$(BUILD)/final/$(DESIGN_TOP).odb CLOCK_CORNER=ss CLOCK_REPORT=$@.ss \
+	    $(call run_pnr,scripts/clock_report.tcl,$(BUILD)/final/clock_report_ss.log)
+	CLOCK_DB=$(BUILD)/final/$(DESIGN_TOP).odb CLOCK_CORNER=ff CLOCK_REPORT=$@.ff \
+	    $(call run_pnr,scripts/clock_report.tcl,$(BUILD)/final/clock_report_ff.log)
+	cat $@.ss $@.ff > $@
+	grep -E '^(clk|ring_clk) at' $@
 
 $(BUILD)/final/shares.pass: $(BUILD)/final/$(DESIGN_TOP).def scripts/cell_shares.tcl
 	rm -f $@
@@ -190,6 +192,14 @@ ir-cases: $(BUILD)/final/$(DESIGN_TOP).def
 	fi
 	@grep -m1 '^ir: .*FAIL' $(BUILD)/final/ir_macro_power.log || { echo "ir_macro_power: no failure found"; tail -5 $(BUILD)/final/ir_macro_power.log; exit 1; }
 
+# The clock report must fail on a tree of weak buffers
+clock-cases: $(BUILD)/final/$(DESIGN_TOP).def
+	@if CLOCK_DB=$(BUILD)/final/$(DESIGN_TOP).odb CLOCK_CORNER=ss CLOCK_REPORT=$(BUILD)/final/clock_weak_tree.txt \
+	    FLOW_CASE=tests/cases/clock_weak_tree.tcl $(PNR_RUN) scripts/clock_report.tcl > $(BUILD)/final/clock_weak_tree.log 2>&1; then \
+	    echo "clock_weak_tree: the clock report passed a bad input"; exit 1; \
+	fi
+	@grep -m1 '^clock report: clk at .*FAIL' $(BUILD)/final/clock_weak_tree.log || { echo "clock_weak_tree: no failure found"; tail -5 $(BUILD)/final/clock_weak_tree.log; exit 1; }
+
 # Each case spoils the inputs of the share check, which must fail on it
 shares-cases: $(BUILD)/final/$(DESIGN_TOP).def
 	@for case in tests/cases/shares_*.tcl tests/cases/shares_*.txt; do \
@@ -203,11 +213,11 @@ shares-cases: $(BUILD)/final/$(DESIGN_TOP).def
 	    grep -m1 -E 'shares: .*(FAIL|not in the design)' $(BUILD)/final/$$name.log || { echo "$$name: no failure found"; tail -5 $(BUILD)/final/$$name.log; exit 1; }; \
 	done
 
-# The picture of the README, drawn from the GDS
-$(BUILD)/final/picture.png: $(BUILD)/final/$(DESIGN_TOP).gds flow/picture.py
-	PICTURE_GDS=$< PICTURE_PNG=$@ $(PYTHON_EXE) flow/picture.py > $(BUILD)/final/picture.log 2>&1 || { tail -20 $(BUILD)/final/picture.log; exit 1; }
+# The picture of the README, drawn from the final DEF and the cell sizes
+$(BUILD)/final/picture.png: $(BUILD)/final/$(DESIGN_TOP).def flow/picture.py
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(PYTHON_EXE) flow/picture.py > $(BUILD)/final/picture.log 2>&1 || { tail -20 $(BUILD)/final/picture.log; exit 1; }
 
-# Run by hand on a routed design that misses by a few picoseconds
+# Last repair on the routed design at the sign-off corners
 $(BUILD)/route/9_eco.sha256: FORCE | $(BUILD)/route/8_route.odb
 	$(call stamp,$(BUILD)/route/8_route.odb flow/eco.tcl $(FLOW_COMMON))
 $(BUILD)/route/9_eco.odb: $(BUILD)/route/9_eco.sha256
@@ -263,6 +273,23 @@ $(BUILD)/equivalence/pass: $(BUILD)/place/6_stitch.odb
 	$(call run_equivalence,$(BUILD)/equivalence,$(BUILD)/place/$(DESIGN_TOP).v,$(BUILD)/syn/stages)
 	touch $@
 
+# ---------------------------------------------------------------- sign-off
+# Rebuilds whatever is stale, runs the project's own checks on the signed
+# database and then the whole sign-off. Run one at a time and alone: the
+# sign-off's proof of the netlist against the RTL needs about 34 GB.
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+SIGNOFF_FLAGS  ?=
+
+own-checks: final check
+	python3 scripts/scan_shift.py --netlist $(BUILD)/final/$(DESIGN_TOP).v
+	scripts/xcheck.sh --strict
+	@echo "own checks: utilization and floorplan, clock report, hold and SLVT shares, scan shift, four-state reset PASS"
+
+signoff: own-checks
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1 \
+	    || { tail -60 $(BUILD)/signoff.log; exit 1; }
+	tail -45 $(BUILD)/signoff.log
+
 # ---------------------------------------------------------------- congestion and picture
 $(BUILD)/place/congestion.log: $(BUILD)/place/6_stitch.odb flow/congestion.tcl
 	$(call run_pnr,flow/congestion.tcl,$@.new)
@@ -275,3 +302,5 @@ $(BUILD)/place/layout.png: $(BUILD)/place/6_stitch.odb flow/image.tcl
 
 clean:
 	rm -rf $(BUILD)/syn $(BUILD)/fp $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/equivalence $(BUILD)/signoff_early
+
+include views.mk

@@ -4,8 +4,6 @@
 
 include Makefile
 
-SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
-
 # ---------------------------------------------------------------- steps
 # The sign-off command's function checks run beside the layout steps, which
 # keep to one make branch because their stamps are shared.
@@ -50,16 +48,8 @@ ci-scan:
 	scripts/xcheck.sh --strict
 	scripts/xcheck.sh --strict --case tests/cases/xcheck_cxs_egress_lane.sv
 
-# ---------------------------------------------------------------- whole sign-off, outside CI
-# One whole run at a time: it needs most of the machine's memory.
-.PHONY: signoff model scan-shift xcheck
-
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1 \
-	    || { tail -60 $(BUILD)/signoff.log; exit 1; }
-	tail -60 $(BUILD)/signoff.log
-	python3 scripts/scan_shift.py --netlist $(BUILD)/final/$(DESIGN_TOP).v
-	scripts/xcheck.sh --strict
+# ---------------------------------------------------------------- single checks, outside CI
+.PHONY: model scan-shift xcheck
 
 scan-shift: $(BUILD)/place/6_stitch.odb
 	python3 scripts/scan_shift.py --netlist $(BUILD)/place/$(DESIGN_TOP).v

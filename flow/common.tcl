@@ -140,6 +140,19 @@ proc read_constraints_on {parasitics} {
     {*}$parasitics
 }
 
+# ---------------------------------------------------------------- extracted parasitics
+# The extraction rules hold one corner, and the extractor annotates only the
+# timer's first corner, which left FF without wire loads and its hold 20 ps
+# off sign-off's. The SPEF is read back into each corner.
+proc extract_corners {spef} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    file mkdir [file dirname $spef]
+    write_spef $spef
+    foreach corner [list $::setup_corner $::hold_corner] {
+        read_spef -corner $corner $spef
+    }
+}
+
 # ---------------------------------------------------------------- timing by corner
 # Worst setup and hold slack, and total negative slack, of each group at each
 # corner, to the log and to a report

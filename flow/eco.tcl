@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.tcl : DIVOT-CXS last timing repair on the routed design
+# eco.tcl : DIVOT-CXS last repair on the routed design
 # =============================================================================
 
 set ::clock_tree_built 1
@@ -9,9 +9,11 @@ check_macros
 check_supplies
 
 set block [ord::get_db_block]
-set extract [list extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
-read_constraints_on $extract
+file mkdir $build/route/reports
+set spef $build/route/9_eco_before.spef
+read_constraints_on [list extract_corners $spef]
 report_corners $build/route/reports/corners_eco_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/route/reports/drv_eco_before.rpt
 
 # ---------------------------------------------------------------- repair
 # Fill comes out first, so that new and larger cells find room
@@ -21,9 +23,10 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Only a side that fails is repaired, since a setup repair also resizes cells
-# on paths that meet, and each of them costs a net routed again
+# Each side is repaired only where it fails, since a repair also resizes
+# cells on paths that meet, and each of them costs a net routed again
 global_route -start_incremental
+repair_design
 if {[sta::worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 0
 }
@@ -32,20 +35,39 @@ if {[sta::worst_slack -min] < 0} {
 }
 detailed_placement
 
-# ---------------------------------------------------------------- nets to route again
+# ---------------------------------------------------------------- changes
 # Every net on a cell that is new, resized or moved loses its wires. A routed
 # design can also stop on a pin without access (DRT-1231) on nets next to the
 # edit; those nets are then added here by name and the stage run again.
 set touched {}
-set added {}
+set changes {}
+set counts {added 0 resized 0 moved 0}
 foreach inst [$block getInsts] {
     set name  [$inst getName]
     set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-    if {![dict exists $before $name]} { lappend added $name }
+    if {![dict exists $before $name]} {
+        set kind added
+        set detail [lindex $state 0]
+    } elseif {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
+        set kind resized
+        set detail "[lindex [dict get $before $name] 0] -> [lindex $state 0]"
+    } else {
+        set kind moved
+        set detail [lindex $state 0]
+    }
+    dict incr counts $kind
+    lappend changes [format "%-8s %-60s %s" $kind $name $detail]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+}
+set removed 0
+dict for {name state} $before {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+        lappend changes [format "%-8s %-60s %s" removed $name [lindex $state 0]]
     }
 }
 if {[info exists ::env(ECO_NETS)]} {
@@ -59,10 +81,16 @@ dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: [llength $added] cells added, [dict size $touched] nets to route again"
+
+set file [open $build/route/reports/eco_changes.rpt w]
+puts $file [join $changes "\n"]
+close $file
+puts [format "eco: %d cells added, %d resized, %d moved, %d removed, %d nets to route again" \
+    [dict get $counts added] [dict get $counts resized] [dict get $counts moved] $removed [dict size $touched]]
 
 write_hold_cells $build/route/hold_cells_eco.txt
 
+# ---------------------------------------------------------------- route the changed nets
 global_route -end_incremental
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $build/route/reports/drc_eco.rpt \
@@ -76,5 +104,6 @@ check_supplies
 
 save_stage $build/route/9_eco
 
-read_constraints_on $extract
+read_constraints_on [list extract_corners $build/route/9_eco_after.spef]
 report_corners $build/route/reports/corners_eco_after.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/route/reports/drv_eco_after.rpt

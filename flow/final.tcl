@@ -27,9 +27,8 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # ---------------------------------------------------------------- routed timing
-read_constraints_on [list extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+read_constraints_on [list extract_corners $build/final/$top.spef]
 report_corners $build/final/reports/corners.rpt
-write_spef $build/final/$top.spef
 report_clock_skew -digits 1 > $build/final/reports/skew.rpt
 report_clock_latency -digits 1 > $build/final/reports/latency.rpt
 report_checks -path_delay max -corner $setup_corner -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded -digits 1 > $build/final/reports/setup_paths.rpt
