@@ -280,10 +280,10 @@ $(BUILD)/equivalence/pass: $(BUILD)/place/6_stitch.odb
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 SIGNOFF_FLAGS  ?=
 
-own-checks: final check
+own-checks: final check views
 	python3 scripts/scan_shift.py --netlist $(BUILD)/final/$(DESIGN_TOP).v
 	scripts/xcheck.sh --strict
-	@echo "own checks: utilization and floorplan, clock report, hold and SLVT shares, scan shift, four-state reset PASS"
+	@echo "own checks: utilization and floorplan, clock report, hold and SLVT shares, views, scan shift, four-state reset PASS"
 
 signoff: own-checks
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1 \
