@@ -18,7 +18,7 @@ requirements and the plan, and who worked concrete cases through it. Each
 finding below has its failing case, its severity, the fix taken into the plan
 and the test or run that covers it. Testbench runs are named by their
 ``+test`` name, and model variants by their number in the message model
-(``make -C model variants``). A test marked planned does not exist yet.
+(``make -C model variants``).
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +118,7 @@ and the test or run that covers it. Testbench runs are named by their
        freeze. The written check also rules out 7 banks, whose north strip
        is 10 to 14 um high against the 18 um needed.
      - Trial synthesis of every count with the floorplan's fit check
-       (run record ``first_synthesis.rst``). Floorplan check in CI at the
+       (run record "First synthesis and bank count fit"). Floorplan check in CI at the
        chosen count (``scripts/check_floorplan.tcl``).
    * - DR-10 Pair channel too narrow
      - Two engines need about 1,300 um2 before clock tree, repair and hold
@@ -128,7 +128,7 @@ and the test or run that covers it. Testbench runs are named by their
      - Channels of 24 um, narrower side regions, and the slot-state flops
        behind the wait-list memories.
      - Trial placement at six banks, global route with no overflow and the
-       tightest area at 113% (run record ``six_banks.rst``).
+       tightest area at 113% (run record "Placement at six banks").
    * - DR-11 Cycle budget
      - The plan's 1,040 ps for logic ignored clock-to-output and setup
        (about 910 ps). An arbiter at the east edge put the crossbar path from
@@ -136,14 +136,14 @@ and the test or run that covers it. Testbench runs are named by their
      - minor
      - Corrected budget, and the arbiter at the middle of the bank field.
      - Placed timing of the trial placement, whose worst path runs through
-       the crossbar's grant with +77 ps (run record ``six_banks.rst``).
+       the crossbar's grant with +77 ps (run record "Placement at six banks").
    * - DR-12 Routing layers
      - M7 is vertical, so east and west runs over the macros have only M6.
      - minor
      - M6 for the runs over the macros, M5 and M7 for the drops into the
        channels.
      - Global route of the routed design with no overflow (run record
-       ``first_route.rst``).
+       "First routed design and GDS").
    * - DR-13 Broadcast overflow
      - An arm that found its count reached gave a clear and a wakeup, which
        with a wakeup from the other register file made three events for a
@@ -159,7 +159,7 @@ and the test or run that covers it. Testbench runs are named by their
      - minor
      - ``scan_en`` drives the test pin.
      - Scan shift simulation through all nine chains (run record
-       ``scan_and_xcheck.rst``).
+       "Scan shift and unknown-state check").
    * - DR-15 Reset paths in capture
      - The ``func`` case analysis removes the reset bypass that
        ``test_mode`` selects, so those paths are untimed in capture.
@@ -234,7 +234,7 @@ the fixes taken are given in the following table.
        synchronizer, and only the last is read. After a core reset the core
        ignores a request until it has seen it low.
      - ``reset``: core reset at points through a pending write and read.
-       Sign-off's crossing check (run record ``first_signoff.rst``).
+       Sign-off's crossing check (run record "First whole sign-off of the frozen RTL").
    * - DR-22 Early completion lost after reset
      - After a core reset the first completion of a slot reaches the
        scoreboard before its arm. The uninitialized word reads as the same
@@ -273,7 +273,8 @@ specification and the interface document.
        counter, both of which come after every bank has applied the wakeup.
      - Message model, variant 5. ``reuse``: re-arm in the cycle after the
        first command of the finished use, with a chunk of the new use in the
-       same beat, on a slot used twice before (planned).
+       same beat, on a slot used twice before. The chunk must wait for its
+       own completion.
    * - DR-24 Entry register stall across two wakeups
      - A chunk waits in its bank's entry register while its own use's wakeup
        and then the next use's wakeup pass. If it is tested only when it
@@ -284,8 +285,9 @@ specification and the interface document.
        ready result and watches the wakeup bus (descriptor bank engine,
        section 5.1).
      - Message model, variant 4. Bank pipeline model. ``reuse``: a chunk
-       held behind a woken stack while its own use and the next use finish
-       (planned).
+       held in the entry register of every bank behind a woken stack, with
+       the walker stalled, while its own use and the next use finish. Every
+       chunk must leave once the lanes open.
    * - DR-25 Completions two uses ahead
      - A completion of use m arrives before the arm of use m-1 has reached
        the scoreboard. It has the generation of use m-2 and is dropped as an
@@ -294,8 +296,11 @@ specification and the interface document.
      - minor
      - Rule for the receive side: completions run at most one use ahead of
        the arms. ``OVER`` is set when the completion is dropped.
-     - Message model, variant 8. ``errors``: a completion two uses ahead
-       sets ``OVER`` (planned).
+     - Message model, variant 8. ``errors``: a completion two uses ahead is
+       dropped with ``OVER`` while the use two before is done and counted into
+       it while it is not. On a slot not valid since reset a completion of
+       use 1 turns the first arm into a ``GEN`` error and use 0's completion
+       into an over-count.
    * - DR-26 Two-chunk beat with one bank free
      - Every free entry is in one bank, within the total capacity. A beat
        with two chunks must go to two banks and waits, and if the chunks in
@@ -305,8 +310,11 @@ specification and the interface document.
      - The intake sends the two chunks of a beat to one bank, one after the
        other, when only that bank can take an append, so a beat never waits
        for a second bank.
-     - ``capacity``: all free entries in one bank and a two-chunk beat taken
-       (planned). ``random`` runs check the allocation rule.
+     - ``capacity``: every free entry in one bank, shown by the ready chunks
+       of a full fill all leaving from one bank, then four two-chunk beats
+       that go to that bank and must each be taken within 40 cycles, ahead of
+       the completion that frees the other banks. ``random`` runs check the
+       allocation rule.
    * - DR-27 Slot-state flops behind the wait-list memories
      - A bank's 1,536 slot-state flops need about 560 um2 without their
        update logic, against 351 um2 (8.36 x 42 um) behind its wait-list
@@ -314,7 +322,14 @@ specification and the interface document.
      - minor
      - The rest goes into the north strip above the tile. The area around a
        tile is then about 60% used before hold buffers (est.).
-     - Placement density map of the trial placement (planned).
+     - Placement at six banks, sections Run and Checks: the slot state was
+       placed with the core at 61% and no global-route overflow, the
+       tightest area at 113% (180.1, 0.0 um). First placement of the whole
+       RTL, section Run: 61% and 117% at 8 banks. Neither record holds a
+       density map of the area around a tile, so the 60% stays an
+       estimate. The unit picture of the routed 2:1 build (README) shows
+       much of the slot state of banks 0, 4 and 5 placed outside their
+       tiles, in the west and east regions, with timing met.
    * - DR-28 Register count above the estimate
      - The register lists of the units give about 21,200 flops against the
        plan's 17,000, so the cells need about 10,200 um2, not 8,700 um2.
@@ -322,7 +337,10 @@ specification and the interface document.
      - None needed in the design. The outline and the fit check are taken
        from the synthesized area at RTL freeze, and the specification
        carries the higher estimate.
-     - Trial synthesis report (planned).
+     - First synthesis and bank count fit, sections Run and Findings:
+       21,293 flip-flops and 15,734 um2 at 8 banks, against the register
+       lists' 21,200. RTL freeze, section Freeze: 18,145 flip-flops and
+       13,040.9 um2 at 6 banks, from which the outline is derived.
 
 Found by the testbench
 ======================
@@ -365,9 +383,9 @@ Variant   Case                                     Run
 1         {arm, chunk} beat after a previous use   ``reuse``
 2         arm behind chunks still on their way     ``reuse``
 3         chunk held by a woken stack              ``reuse``
-4         chunk held while two uses finish         ``reuse`` (planned)
-5         re-arm right after the first command     ``reuse`` (planned)
+4         chunk held while two uses finish         ``reuse``
+5         re-arm right after the first command     ``reuse``
 6         completion before the first arm          ``reuse``, ``reset``
 7         early arrivals counted at the arm        ``reuse``
-8         completion two uses ahead                ``errors`` (planned)
+8         completion two uses ahead                ``errors``
 ========  =======================================  ============================

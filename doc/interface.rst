@@ -486,6 +486,15 @@ core reset is ended by that reset without effect, since the core registers
 return to their reset values anyway. A core reset does not change what the
 ring passes for other nodes.
 
+With ``test_mode`` at 1 the reset pins bypass their synchronizers. Every
+register that a reset clears is then cleared at each edge of its own clock at
+which the pin is low, so a pin held low across a single edge resets its
+domain completely, and the ready outputs can rise again at the first edge
+after the pin rises. The ring node still sees the core reset through its own
+flops, as in the table above. Because a pulse in test mode also sets the
+synchronizer, ``test_mode`` is returned to 0 only once the pin has been high
+for at least two edges of its clock.
+
 Register ring
 =============
 
@@ -580,7 +589,34 @@ Address     Name            Access  Reset     Content
 Writes to read-only registers and to unmapped addresses are accepted and
 ignored, and reads of unmapped addresses return 0. ``CTRL[0]`` = 0 holds
 ``s_desc_tready`` low. ``CTRL[1]`` = 0 stops the crossbar from granting, and
-the banks keep their releases. A write takes effect within a few ``clk``
-cycles of reaching the core, before the request stops being pending. Since a
-read crosses into the core several cycles after it is sent, counters and
-free counts are best compared once traffic has stopped.
+the banks keep their releases. Since a read crosses into the core several
+cycles after it is sent, counters and free counts are best compared once
+traffic has stopped.
+
+Access timing
+-------------
+
+The ring node raises an accepted write or read towards the core at the
+``ring_clk`` edge that takes its data word. The core sees the request through
+a two-flop synchronizer and serves it at the third rising edge of ``clk``
+after that ``ring_clk`` edge, which is called the access edge here. A write
+changes its register at the access edge, well before the request stops being
+pending, and a read takes the value that the register holds in the cycle
+before the access edge. A synchronizer flop that resolves late moves the
+access edge one cycle later, which a zero-delay simulation never shows.
+
+Events reach the registers after the delays in the following table, counted
+in rising edges of ``clk`` from the edge at which the transfer that causes
+them takes place.
+
+=================================  =====  ==============================================
+Register content                   Edges  Condition
+=================================  =====  ==============================================
+``BAD_TYPE`` or ``BAD_KEEP`` set   3      the intake holds no earlier beat
+Completion word in ``CNT_COMP``    2      none
+=================================  =====  ==============================================
+
+An error event is in the cycle of a write of 1 to its ``ERR`` bit when the
+edge that sets the flag is the write's access edge, and a counter read is in
+the cycle of an update when the update comes at the read's access edge. The
+outcomes of both are given in the section on shared resources and order.

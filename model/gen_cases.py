@@ -45,11 +45,21 @@ EV_INPUT_MODE = 10
 EV_QUIET = 11
 EV_FAIR = 12
 EV_CONFIG = 13
+EV_RELEASED = 14
+
+BEAT_BLOCKED = 1
+BEAT_DEADLINE = 2
+BEAT_DEFERRED = 4
+
+RESET_TRAFFIC = 1
+RESET_DIRECT = 2
 
 RING_WRITE = 0
 RING_CHECK = 1
 RING_RAW = 2
 RING_PENDING = 3
+RING_RACE = 4
+RING_COUNT = 5
 
 ACCEPT_MUST = 0
 ACCEPT_NEVER = 1
@@ -70,9 +80,12 @@ LANE_RANDOM = 2
 LANE_STOPPED = 3
 
 # ---------------------------------------------------------------- chunk record
-# need_desc [15:0], need_comp [31:16], never [32], bound [33], latency [34].
+# need_desc [15:0], need_comp [31:16], never [32], bound [33], latency [34],
+# same-bank group [35] with its number [39:36].
 FLAG_BOUND = 1 << 33
 FLAG_LATENCY = 1 << 34
+FLAG_GROUP = 1 << 35
+GROUP_LSB = 36
 
 FULL_KEEP = 0xFFFF
 INTAKE_BEATS = 3
@@ -128,8 +141,11 @@ class Case:
         return len(self.events) - 1
 
     # ------------------------------------------------------------ descriptors
-    def chunk(self, wait=0, slot=0, gen=0, prio=None, last=None, flags=0):
-        """A new chunk descriptor carrying a unique identity in [19:0]."""
+    def chunk(self, wait=0, slot=0, gen=0, prio=None, last=None, flags=0, group=None):
+        """A new chunk descriptor carrying a unique identity in [19:0]. Chunks
+        of one group must all leave from one bank."""
+        if group is not None:
+            flags |= FLAG_GROUP | group << GROUP_LSB
         ident = self.next_chunk
         self.next_chunk += 1
         assert ident < 1 << 14, "chunk table overflow"
@@ -145,8 +161,11 @@ class Case:
         return ref.arm_desc(slot, gen, coll, count, self.rng.getrandbits(96) << 32)
 
     def beat(self, first=None, second=None, last=0, after=None, delay=0,
-             keep=None, blocked=0):
-        """One intake beat; a missing descriptor is sent with tkeep low."""
+             keep=None, blocked=0, deadline=0, deferred=False):
+        """One intake beat; a missing descriptor is sent with tkeep low. A
+        blocked beat must wait that many cycles, one with a deadline must be
+        taken within that many, and a deferred beat is sent by the ring race
+        that names it and is left to the caller to give to the model."""
         data = 0
         if keep is None:
             keep = (FULL_KEEP if first is not None else 0)
@@ -159,9 +178,13 @@ class Case:
             data |= second << 128
         else:
             data |= self.rng.getrandbits(128) << 128
-        index = self.add(EV_BEAT, sub=1 if blocked else 0, data=data, keep=keep,
-                         last=last, after=after, delay=delay, param=blocked)
-        self.model.beat(data, keep, last, index)
+        sub = BEAT_BLOCKED if blocked else 0
+        sub |= BEAT_DEADLINE if deadline else 0
+        sub |= BEAT_DEFERRED if deferred else 0
+        index = self.add(EV_BEAT, sub=sub, data=data, keep=keep, last=last,
+                         after=after, delay=delay, param=blocked or deadline)
+        if not deferred:
+            self.model.beat(data, keep, last, index)
         return index
 
     def post(self, words, after=None, delay=0, last_every=0):
@@ -192,10 +215,11 @@ class Case:
     # ------------------------------------------------------------ ring
     def ring(self, sub, op=OP_READ, node=0, addr=0, data=0, mask=0xFFFF,
              accept=ACCEPT_MUST, source=SOURCE_GIVEN, after=None, delay=0,
-             no_wait=0):
+             no_wait=0, beat=0, offset=0):
         word = (data & 0xFFFF) | ((mask & 0xFFFF) << 16) | ((addr & 0xFF) << 32)
         word |= (op & 3) << 40 | (node & 0xF) << 42 | (accept & 3) << 46
         word |= (source & 0xF) << 48
+        word |= (beat & 0xFFFF) << 64 | (offset & 0xFF) << 80
         return self.add(EV_RING, sub=sub, data=word, after=after, delay=delay,
                         no_wait=no_wait)
 
@@ -224,6 +248,31 @@ class Case:
             self.model.write_register(addr, data)
         return index
 
+    def flag_race(self, bits, words, keep, offset):
+        """A write of 1 to ERR bits whose access edge meets the intake flag of
+        a beat `offset` cycles later; a negative offset sets the flag first."""
+        data = words[0] | words[1] << 128
+        beat = self.beat(words[0], words[1], keep=keep, deferred=True)
+        self.ring(RING_RACE, op=OP_WRITE, addr=ref.REG_ERR, data=bits, beat=beat,
+                  offset=offset)
+        if offset < 0:
+            self.model.beat(data, keep, 0, beat)
+            self.model.write_register(ref.REG_ERR, bits)
+        else:
+            self.model.write_register(ref.REG_ERR, bits)
+            self.model.beat(data, keep, 0, beat)
+
+    def counter_read(self, addr, after=None, delay=0):
+        """A read of a counter that counts in every cycle around it."""
+        return self.ring(RING_COUNT, op=OP_READ, addr=addr, after=after, delay=delay)
+
+    def check_every_register(self):
+        for addr in ([ref.REG_ID, ref.REG_CTRL, ref.REG_ARB, ref.REG_ERR, ref.REG_FULL]
+                     + [ref.REG_FREE + bank for bank in range(16)]
+                     + list(range(ref.REG_CNT_ARM, ref.REG_CNT_BATCH + 1))
+                     + [0x05, 0x0F, 0x1F, 0x27, 0x30, 0x80, 0xFF]):
+            self.reg_check(addr)
+
     def check_counters(self, lanes=True):
         for addr in (ref.REG_ERR, ref.REG_CNT_ARM, ref.REG_CNT_CHUNK,
                      ref.REG_CNT_COMP, ref.REG_CNT_WAKE, ref.REG_CNT_BATCH):
@@ -244,8 +293,12 @@ class Case:
     def idle(self, cycles, after=None, delay=0):
         return self.add(EV_IDLE, param=cycles, after=after, delay=delay)
 
-    def core_reset(self, hold=8, after=None, delay=0, from_start=0, traffic=0):
-        index = self.add(EV_CORE_RESET, sub=traffic, param=hold, after=after,
+    def core_reset(self, hold=8, after=None, delay=0, from_start=0, traffic=0,
+                   direct=0):
+        """A core reset; a direct one is a pulse of rst_n in test mode, low
+        across `hold` - 1 edges of clk."""
+        sub = (RESET_TRAFFIC if traffic else 0) | (RESET_DIRECT if direct else 0)
+        index = self.add(EV_CORE_RESET, sub=sub, param=hold, after=after,
                          delay=delay, from_start=from_start)
         self.model.reset_core()
         return index
@@ -262,6 +315,10 @@ class Case:
 
     def input_mode(self, comp, percent):
         return self.add(EV_INPUT_MODE, sub=1 if comp else 0, param=percent)
+
+    def released(self, first, count):
+        """Waits until one of `count` chunks from `first` on has been sent."""
+        return self.add(EV_RELEASED, data=count, param=first)
 
     def quiet(self, cycles):
         return self.add(EV_QUIET, param=cycles)
@@ -363,6 +420,24 @@ def run_latency():
         anchor = case.idle(40, after=beat)
         case.post([case.chunk(0) for _ in range(16)], after=anchor, delay=1)
         case.comp(trial & 1, slot, 0, trial, 1, after=anchor, delay=24 + trial)
+        case.drain()
+        case.idle(10)
+
+    # a stack of its own in every bank while every bank takes a waiting append
+    # every third cycle through the wakeup, at six phases of the appends
+    for phase in range(6):
+        park = 50 + phase
+        case.beat(case.arm(park, 0, 30, 1), None)
+        slots = [60 + BANKS * phase + bank for bank in range(BANKS)]
+        for number, slot in enumerate(slots):
+            case.beat(case.arm(slot, 0, number, 1),
+                      case.chunk(1, slot, 0, flags=FLAG_BOUND))
+        anchor = case.idle(30)
+        case.post([case.chunk(1, park, 0) for _ in range(32 * BANKS)], after=anchor, delay=1)
+        for number, slot in enumerate(slots):
+            case.comp(number & 1, slot, 0, number, 1, after=anchor,
+                      delay=12 + 11 * number + phase)
+        case.comp(0, park, 0, 30, 1, delay=30)
         case.drain()
         case.idle(10)
     case.check_counters()
@@ -516,6 +591,56 @@ def run_reuse():
         case.comp(1, slot, gen, coll, 1)
         case.drain()
 
+    # a chunk held in the entry register of every bank behind a woken stack
+    # while its own use and then the next use finish, with the walker stalled
+    # throughout; each re-arm follows a CNT_WAKE read that shows the wakeup
+    for trial, (slot, gen) in enumerate(((133, 1), (134, 0))):
+        blocker = 140 + trial
+        case.lane_mode(LANE_STOPPED)
+        case.post([case.chunk(0) for _ in range(12 * BANKS)])
+        words = [case.arm(blocker, 0, coll, 1)]
+        words += [case.chunk(1, blocker, 0) for _ in range(4 * BANKS)]
+        words += [case.arm(slot, gen, coll, 1)]
+        words += [case.chunk(1, slot, gen) for _ in range(4 * BANKS)]
+        last = case.post(words)
+        case.comp(0, blocker, 0, coll, 1, after=last, delay=20)
+        case.comp(1, slot, gen, coll, 1, delay=10)
+        case.idle(20)
+        case.reg_check(ref.REG_CNT_WAKE)
+        case.beat(case.arm(slot, gen ^ 1, coll, 1), None)
+        case.comp(0, slot, gen ^ 1, coll, 1, delay=20)
+        case.idle(20)
+        case.reg_check(ref.REG_CNT_WAKE)
+        case.beat(case.arm(slot, gen, coll, 1), None)
+        case.post([case.chunk(1, slot, gen) for _ in range(BANKS)])
+        case.idle(40)
+        case.comp(1, slot, gen, coll, 1)
+        case.idle(20)
+        case.reg_check(ref.REG_CNT_WAKE)
+        case.beat(case.arm(slot, gen ^ 1, coll, 1), None)
+        case.comp(0, slot, gen ^ 1, coll, 1, delay=20)
+        case.idle(60)
+        case.lane_mode(LANE_READY)
+        case.drain()
+
+    # re-arm in the cycle after the first command of the finished use, with a
+    # chunk of the new use in the same beat, on a slot used twice before
+    for trial in range(3):
+        slot = 100 + trial
+        beat = case.beat(case.arm(slot, 0, coll, 1), case.chunk(1, slot, 0))
+        case.comp(0, slot, 0, coll, 1, after=beat, delay=10)
+        case.drain()
+        case.beat(case.arm(slot, 1, coll, 2), None)
+        first = case.next_chunk
+        case.post([case.chunk(1, slot, 1) for _ in range(BANKS)])
+        case.comp(1, slot, 1, coll, 1, delay=10)
+        case.comp(trial & 1, slot, 1, coll, 1, delay=5 + trial)
+        case.released(first, BANKS)
+        case.beat(case.arm(slot, 0, coll, 1), case.chunk(1, slot, 0), deadline=1)
+        case.idle(40)
+        case.comp(1, slot, 0, coll, 1)
+        case.drain()
+
     # arm held behind chunks still on their way into the banks
     slot = 120
     first = case.beat(case.arm(slot, 0, coll, 1), None)
@@ -544,6 +669,28 @@ def run_capacity():
     """Every bank filled to 256, drained, refilled while releasing."""
     case = Case("capacity", seed=14)
     case.lane_mode(LANE_READY)
+
+    # every free entry in one bank: with releases stopped, every sixth chunk
+    # of a full fill is ready, and the round-robin allocation of the fresh
+    # banks puts all of them in one bank, which alone empties once releases
+    # resume
+    park = 0
+    case.beat(case.arm(park, 1, 9, 1), None)
+    case.reg_write(ref.REG_CTRL, 0x0001)
+    words = [case.chunk(0, group=1) if index % BANKS == BANKS - 1
+             else case.chunk(1, park, 1) for index in range(BANKS * ref.ENTRIES)]
+    last = case.post(words)
+    case.idle(40, after=last)
+    case.reg_write(ref.REG_CTRL, 0x0003)
+    case.drain()
+
+    # beats of two chunks go to that bank one chunk after the other, while the
+    # chunks of the other banks wait on a completion that follows the beats
+    for _ in range(4):
+        beat = case.beat(case.chunk(0, group=1), case.chunk(0, group=1), deadline=40)
+    case.comp(0, park, 1, 9, 1, after=beat, delay=10)
+    case.drain()
+    case.check_free()
 
     # every entry of every bank on one slot
     case.beat(case.arm(0, 0, 7, 1), None)
@@ -890,6 +1037,19 @@ def run_reset():
                  data=case.model.read_register(ref.REG_ID))
         case.reg_check(ref.REG_ID)
 
+    # a pulse of rst_n across one clk edge in test mode, with every release
+    # queue full behind stopped lanes
+    case.lane_mode(LANE_STOPPED)
+    case.post([case.chunk(0) for _ in range(8 * BANKS)])
+    case.idle(40)
+    case.core_reset(hold=2, direct=1)
+    case.lane_mode(LANE_READY)
+    case.post([case.chunk(0) for _ in range(4 * BANKS)])
+    first_access(63)
+    case.drain()
+    case.idle(20)
+    case.check_counters()
+
     # both domains work after all of it
     first_access(62)
     case.drain()
@@ -900,34 +1060,70 @@ def run_reset():
 
 
 def run_ring():
-    """Every register, each request kind and the refusals."""
+    """Every register after each reset, every writable field, each request
+    kind, the refusals and the races of a register with its events."""
     case = Case("ring", seed=18)
     case.lane_mode(LANE_READY)
+    coll = 2
 
     # a ring reset leaves no read to fetch
     case.ring_reset(hold=5)
     case.raw(OP_FETCH, accept=ACCEPT_NEVER)
 
     # reset values
-    for addr in ([ref.REG_ID, ref.REG_CTRL, ref.REG_ARB, ref.REG_ERR, ref.REG_FULL]
-                 + [ref.REG_FREE + bank for bank in range(16)]
-                 + list(range(ref.REG_CNT_ARM, ref.REG_CNT_BATCH + 1))
-                 + [0x05, 0x0F, 0x1F, 0x27, 0x30, 0x80, 0xFF]):
-        case.reg_check(addr)
+    case.check_every_register()
 
-    # writable registers and ignored writes
-    case.reg_write(ref.REG_CTRL, 0xFFFC)
-    case.reg_check(ref.REG_CTRL)
-    case.reg_write(ref.REG_CTRL, 0x0003)
-    case.reg_write(ref.REG_ARB, 0x0000)
-    case.reg_check(ref.REG_ARB)
-    case.reg_write(ref.REG_ARB, 0xFFFF)
-    case.reg_check(ref.REG_ARB)
+    # every writable field, with the bits beside it set and clear
+    for value in (0xFFFC, 0x0001, 0xFFFE, 0x0002, 0xFFFF, 0x0000, 0x0003):
+        case.reg_write(ref.REG_CTRL, value)
+        case.reg_check(ref.REG_CTRL)
+    for value in (0x0000, 0xFFFF, 0xFFFE, 0x0001):
+        case.reg_write(ref.REG_ARB, value)
+        case.reg_check(ref.REG_ARB)
     for addr in (ref.REG_ID, ref.REG_FULL, ref.REG_FREE, ref.REG_CNT_ARM, 0x05, 0xFF):
         case.reg_write(addr, 0x5A5A)
         case.reg_check(addr)
-    case.reg_write(ref.REG_ERR, 0x003F)
+
+    # every error flag from its cause, then cleared one bit at a time
+    slot = 20
+    case.beat(3 << 126, None)
+    case.beat(case.chunk(0), None, keep=0x0000_00FF)
+    case.beat(case.arm(slot, 0, coll, 2), case.arm(slot, 1, coll, 1))
+    case.comp(0, slot, 0, coll + 1, 1, delay=20)
+    case.comp(1, slot, 0, coll, 2, delay=10)
+    case.comp(0, slot, 0, coll, 1, delay=10)
+    case.beat(case.arm(slot, 0, coll, 1), None, delay=10)
+    case.idle(40)
     case.reg_check(ref.REG_ERR)
+    assert case.model.err == 0x3F, hex(case.model.err)
+    for bits in [0x0000, 0xFFC0] + [1 << bit for bit in range(6)]:
+        case.reg_write(ref.REG_ERR, bits)
+        case.reg_check(ref.REG_ERR)
+
+    # every register after a core reset, from values away from reset
+    case.beat(case.arm(21, 0, coll, 1), 3 << 126, last=1)
+    case.post([case.chunk(1, 21, 0) for _ in range(3 * BANKS)])
+    case.comp(1, 22, 0, coll, 1)
+    case.idle(20)
+    case.reg_write(ref.REG_CTRL, 0x0002)
+    case.reg_write(ref.REG_ARB, 0x0000)
+    case.reg_check(ref.REG_CTRL)
+    case.reg_check(ref.REG_ARB)
+    case.check_counters()
+    case.core_reset(hold=8)
+    case.idle(40)
+    case.check_every_register()
+
+    # a ring reset leaves every core register as it was
+    case.reg_write(ref.REG_ARB, 0x0000)
+    case.beat(3 << 126, None, last=1)
+    case.comp(0, 23, 0, coll, 1)
+    case.idle(20)
+    case.ring_reset(hold=5)
+    case.raw(OP_FETCH, accept=ACCEPT_NEVER)
+    case.check_every_register()
+    case.reg_write(ref.REG_ARB, 0x0001)
+    case.reg_write(ref.REG_ERR, 0x003F)
 
     # refusals
     case.raw(OP_RESERVED, addr=ref.REG_CTRL, accept=ACCEPT_NEVER)
@@ -986,6 +1182,23 @@ def run_ring():
         case.reg_write(ref.REG_CTRL, 0x0003)
         case.drain()
     case.reg_check(ref.REG_ARB)
+
+    # a write of 1 to BAD_TYPE whose access edge comes before, with and after
+    # the edge that raises the flag; from the same edge on the flag stays set
+    for offset in (-2, -1, 0, 1, 2):
+        case.idle(20)
+        case.flag_race(ref.ERR_BAD_TYPE, [3 << 126, 0], 0x0000_FFFF, offset)
+        case.idle(20)
+        case.reg_check(ref.REG_ERR)
+        case.reg_write(ref.REG_ERR, 0x003F)
+
+    # CNT_COMP read while both completion ports take a word in every cycle
+    stream = None
+    for number in range(600):
+        index = case.comp(number & 1, 100 + number % 8, 0, coll, 1)
+        stream = index if stream is None else stream
+    for delay in (20, 120, 220):
+        case.counter_read(ref.REG_CNT_COMP, after=stream, delay=delay)
 
     # batch and event counters
     case.beat(case.arm(4, 1, 2, 2), case.chunk(1, 4, 1), last=1)
@@ -1109,6 +1322,42 @@ def run_errors():
     case.comp(1, slot, 0, coll, 1)
     case.beat(case.arm(slot, 1, coll, 1), None, delay=20)
     settle_and_check(ref.ERR_GEN)
+
+    # completions two uses ahead of the arms: dropped while the use two before
+    # is done, and added to it while it is not
+    slot = 16
+    case.beat(case.arm(slot, 0, coll, 1), case.chunk(1, slot, 0))
+    case.comp(0, slot, 0, coll, 1, delay=20)
+    case.drain()
+    case.comp(1, slot, 0, coll, 1, delay=10)
+    settle_and_check(ref.ERR_OVER)
+    case.beat(case.arm(slot, 1, coll, 1), case.chunk(1, slot, 1))
+    case.comp(0, slot, 1, coll, 1, delay=20)
+    case.drain()
+    case.beat(case.arm(slot, 0, coll, 1), case.chunk(1, slot, 0), delay=10)
+    case.idle(40)
+    case.comp(1, slot, 0, coll, 1)
+    case.drain()
+    settle_and_check(0)
+    slot = 17
+    case.beat(case.arm(slot, 0, coll, 2), case.chunk(1, slot, 0))
+    case.comp(0, slot, 0, coll, 1, delay=20)
+    case.idle(20)
+    case.comp(1, slot, 0, coll, 1)
+    case.drain()
+    settle_and_check(0)
+
+    # on a slot not valid since reset, a completion of use 1 before the first
+    # arm makes that arm a generation error and use 0's completion an over-count
+    slot = 18
+    case.comp(1, slot, 1, coll, 1)
+    case.beat(case.arm(slot, 0, coll, 1), case.chunk(1, slot, 0), delay=20)
+    settle_and_check(ref.ERR_GEN)
+    case.comp(0, slot, 0, coll, 1)
+    settle_and_check(ref.ERR_OVER)
+    case.beat(case.arm(slot, 1, coll, 1), case.chunk(1, slot, 1), delay=10)
+    case.drain()
+    settle_and_check(0)
 
     # several flags at once, cleared one at a time
     case.beat((3 << 126), case.chunk(0), keep=0xFFFF_FFFF)

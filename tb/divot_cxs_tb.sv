@@ -19,7 +19,12 @@ module divot_cxs_tb;
   localparam int  WAKEUP_BOUND   = 9;
   localparam int  READY_EDGE     = 8;
   localparam int  RING_QUIET     = 4;
+  localparam int  ACCESS_EDGE    = 3;
+  localparam int  FLAG_EDGE      = 3;
+  localparam int  COUNT_EDGE     = 2;
+  localparam int  HISTORY        = 1024;
   localparam real RING_PERIOD_NS = 4.0;
+  localparam real TEST_PERIOD_NS = 10.0;
   localparam real WATCHDOG_NS    = 400000.0;
 
   // ---------------------------------------------------------------- event kinds
@@ -37,11 +42,21 @@ module divot_cxs_tb;
   localparam int EV_QUIET      = 11;
   localparam int EV_FAIR       = 12;
   localparam int EV_CONFIG     = 13;
+  localparam int EV_RELEASED   = 14;
+
+  localparam int BEAT_BLOCKED  = 1;
+  localparam int BEAT_DEADLINE = 2;
+  localparam int BEAT_DEFERRED = 4;
+
+  localparam int RESET_TRAFFIC = 1;
+  localparam int RESET_DIRECT  = 2;
 
   localparam int RING_WRITE   = 0;
   localparam int RING_CHECK   = 1;
   localparam int RING_RAW     = 2;
   localparam int RING_PENDING = 3;
+  localparam int RING_RACE    = 4;
+  localparam int RING_COUNT   = 5;
 
   localparam int ACCEPT_MUST   = 0;
   localparam int ACCEPT_NEVER  = 1;
@@ -150,6 +165,7 @@ module divot_cxs_tb;
   int           released_at [MAX_CHUNKS];
   int           first_valid_at [MAX_CHUNKS];
   int           entry_owner [MAX_BANKS * 256];
+  int           group_bank [16];
   int           chunk_count;
 
   // ---------------------------------------------------------------- run state
@@ -176,6 +192,11 @@ module divot_cxs_tb;
   int     fair_count [MAX_BANKS];
   bit     fair_active = 1'b0;
   bit     running = 1'b0;
+  real    clk_half_ns = 0.5555;
+  real    clk_rise_ns = 0.0;
+  real    clk_step_ns = 0.0;
+  int     comp_total = 0;
+  int     comp_history [HISTORY];
   int     seed = 0;
   logic [31:0] random_state = 32'h1234_5678;
 
@@ -199,6 +220,7 @@ module divot_cxs_tb;
   // core reset as the logic sees it
   int     core_edges = 0;
   bit     core_quiet = 1'b1;
+  bit     reset_direct = 1'b0;
   bit     first_access_check = 1'b0;
 
   // ring state
@@ -287,7 +309,8 @@ module divot_cxs_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.111;
-    forever #(period_ns / 2.0) clk = ~clk;
+    clk_half_ns = period_ns / 2.0;
+    forever #(clk_half_ns) clk = ~clk;
   end
 
   initial begin
@@ -375,6 +398,15 @@ module divot_cxs_tb;
                        lane, ident, need_comp));
     end
 
+    // every chunk of a marked group leaves from one bank
+    if (info[35]) begin
+      if (group_bank[int'(info[39:36])] < 0)
+        group_bank[int'(info[39:36])] = bank;
+      else if (group_bank[int'(info[39:36])] != bank)
+        fail($sformatf("lane %0d sent chunk %0d from bank %0d, its group left from bank %0d",
+                       lane, ident, bank, group_bank[int'(info[39:36])]));
+    end
+
     // an entry is never shared by two chunks held at once
     if (entry_check && bank < banks) begin
       owner = entry_owner[bank * 256 + entry];
@@ -432,13 +464,16 @@ module divot_cxs_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
+    if (clk_rise_ns > 0.0)
+      clk_step_ns = $realtime - clk_rise_ns;
+    clk_rise_ns = $realtime;
 
     // reset state of the core logic at this edge
     if (!rst_n)
       core_edges = 0;
     else if (core_edges < 1000)
       core_edges++;
-    core_quiet = !rst_n || core_edges <= 2;
+    core_quiet = !rst_n || core_edges <= (reset_direct ? 1 : 2);
     if (cycle > 2 && core_quiet)
       check_outputs_low("while the core is in reset");
     if (first_access_check && core_edges == READY_EDGE) begin
@@ -456,7 +491,8 @@ module divot_cxs_tb;
       if (desc_current < 0)
         fail("intake took a beat that was not offered");
       else begin
-        if ((sub_of(desc_current) & 1) != 0 && cycle - started_at[desc_current] <= param_of(desc_current))
+        if ((sub_of(desc_current) & BEAT_BLOCKED) != 0
+            && cycle - started_at[desc_current] <= param_of(desc_current))
           fail($sformatf("beat %0d accepted after %0d cycles, expected blocked for %0d",
                          desc_current, cycle - started_at[desc_current],
                          param_of(desc_current)));
@@ -466,15 +502,24 @@ module divot_cxs_tb;
       end
     end
 
+    // a beat with a deadline must not wait longer
+    if (desc_current >= 0 && (sub_of(desc_current) & BEAT_DEADLINE) != 0
+        && cycle - started_at[desc_current] == param_of(desc_current) + 1)
+      fail($sformatf("beat %0d still waits %0d cycles after it was offered", desc_current,
+                     param_of(desc_current) + 1));
+
     // completions
     if (comp0_valid && comp0_ready === 1'b1) begin
       accept_event(comp_current[0]);
       comp_current[0] = -1;
+      comp_total++;
     end
     if (comp1_valid && comp1_ready === 1'b1) begin
       accept_event(comp_current[1]);
       comp_current[1] = -1;
+      comp_total++;
     end
+    comp_history[cycle % HISTORY] = comp_total;
 
     // command lanes
     releases_now = 0;
@@ -647,6 +692,37 @@ module divot_cxs_tb;
     end
   endtask
 
+  // The clk edge at which a request sent from this falling ring_clk edge reaches
+  // the registers, counted from the ring_clk edge that takes its data word.
+  function automatic int access_edge();
+    real data_ns;
+    data_ns = $realtime + 1.5 * RING_PERIOD_NS;
+    return cycle + int'($floor((data_ns - clk_rise_ns) / clk_step_ns)) + ACCESS_EDGE;
+  endfunction
+
+  // Request sent from this falling edge, with its access edge planned ahead and
+  // then counted out on the clocks.
+  task automatic timed_request(input logic [1:0] op, input logic [7:0] addr,
+                               input logic [15:0] data, output logic [1:0] kind,
+                               output logic [15:0] answer, output bit aborted,
+                               output int planned);
+    int counted;
+    counted = -1;
+    planned = access_edge();
+    fork
+      begin
+        repeat (2) @(posedge ring_clk);
+        repeat (ACCESS_EDGE) @(monitor_done);
+        counted = cycle;
+      end
+    join_none
+    ring_request(op, NODE_ID[3:0], addr, data, kind, answer, aborted);
+    while (counted < 0)
+      @(monitor_done);
+    if (!aborted && kind == WORD_ACCEPTED && counted != planned)
+      fail($sformatf("ring access planned for clk edge %0d came at edge %0d", planned, counted));
+  endtask
+
   task automatic ring_pause(int cycles);
     repeat (cycles) @(negedge ring_clk);
     while (!ring_rst_n || ring_edges < RING_QUIET)
@@ -799,8 +875,101 @@ module divot_cxs_tb;
         if (!aborted && kind != WORD_REFUSED)
           fail($sformatf("request while another is pending answered %b", kind));
       end
+      RING_RACE: register_race(index, addr, data);
+      RING_COUNT: counter_read(index, addr, mask);
       default: fail($sformatf("event %0d has an unknown ring request", index));
     endcase
+  endtask
+
+  // A write whose access edge meets the flag of a beat taken `offset` cycles
+  // later. The beat is held back from the intake until its planned edge.
+  task automatic register_race(int index, logic [7:0] addr, logic [15:0] data);
+    int          beat;
+    int          offset;
+    int          planned;
+    int          take;
+    logic [1:0]  kind;
+    logic [15:0] answer;
+    bit          aborted;
+    beat = int'(events[index][79:64]);
+    offset = int'($signed(events[index][87:80]));
+    planned = access_edge();
+    take = planned + offset - FLAG_EDGE;
+    if (take <= cycle + 1 || desc_current >= 0 || desc_queue.size() > 0) begin
+      fail($sformatf("race of event %0d cannot be placed (beat edge %0d at cycle %0d)", index,
+                     take, cycle));
+      return;
+    end
+    fork
+      begin
+        while (cycle < take - 1)
+          @(monitor_done);
+        outstanding++;
+        started_at[beat] = cycle;
+        desc_queue.push_front(beat);
+      end
+    join_none
+    timed_request(OP_WRITE, addr, data, kind, answer, aborted, planned);
+    if (!aborted && kind != WORD_ACCEPTED)
+      fail($sformatf("race write of event %0d answered %b", index, kind));
+    while (accepted_at[beat] < 0)
+      @(monitor_done);
+    if (accepted_at[beat] != take)
+      fail($sformatf("race beat %0d taken at edge %0d, planned %0d", beat, accepted_at[beat],
+                     take));
+  endtask
+
+  // A counter read while completions stream in. The register must return its
+  // value from just before or just after the update at the access edge.
+  task automatic counter_read(int index, logic [7:0] addr, logic [15:0] mask);
+    int          planned;
+    int          earlier;
+    int          later;
+    logic [1:0]  kind;
+    logic [15:0] answer;
+    logic [15:0] value;
+    bit          aborted;
+    bit          ok;
+    planned = -1;
+    for (int attempt = 0; attempt < RING_TRIES; attempt++) begin
+      timed_request(OP_READ, addr, 16'h0000, kind, answer, aborted, planned);
+      if (aborted)
+        return;
+      if (kind == WORD_ACCEPTED)
+        break;
+      planned = -1;
+      ring_pause(2);
+    end
+    if (planned < 0) begin
+      fail($sformatf("counter read of event %0d never accepted", index));
+      return;
+    end
+    last_read_valid = 1'b0;
+    value = '0;
+    ok = 1'b0;
+    for (int attempt = 0; attempt < RING_TRIES && !ok; attempt++) begin
+      ring_pause(1);
+      ring_request(OP_FETCH, NODE_ID[3:0], 8'h00, 16'h0000, kind, answer, aborted);
+      if (aborted)
+        return;
+      if (kind == WORD_ACCEPTED) begin
+        value = answer;
+        last_read_value = answer;
+        last_read_valid = 1'b1;
+        ok = 1'b1;
+      end
+    end
+    if (!ok) begin
+      fail($sformatf("fetch of event %0d never accepted", index));
+      return;
+    end
+    earlier = comp_history[(planned - 1 - COUNT_EDGE) % HISTORY];
+    later = comp_history[(planned - COUNT_EDGE) % HISTORY];
+    if (earlier == later)
+      fail($sformatf("counter read of event %0d at edge %0d met no update", index, planned));
+    if ((value & mask) !== (16'(earlier) & mask) && (value & mask) !== (16'(later) & mask))
+      fail($sformatf("counter %h read %h at edge %0d, it held %h before and %h after", addr,
+                     value, planned, 16'(earlier), 16'(later)));
   endtask
 
   initial begin : ring_driver
@@ -911,12 +1080,24 @@ module divot_cxs_tb;
 
   task automatic core_reset(int index);
     int hold;
+    bit direct;
     hold = param_of(index);
+    direct = (sub_of(index) & RESET_DIRECT) != 0;
     while (!rst_n || core_edges < READY_EDGE)
       @(monitor_done);
+
+    // A pulse in test mode uses the shift period, because the reset paths are
+    // untimed at speed.
+    if (direct) begin
+      clk_half_ns = TEST_PERIOD_NS / 2.0;
+      repeat (2) @(monitor_done);
+      @(negedge clk);
+      test_mode = 1'b1;
+      reset_direct = 1'b1;
+    end
     @(posedge clk);
     #0.1;
-    if ((sub_of(index) & 1) != 0 && !(s_desc_tvalid && comp0_valid && comp1_valid))
+    if ((sub_of(index) & RESET_TRAFFIC) != 0 && !(s_desc_tvalid && comp0_valid && comp1_valid))
       fail($sformatf("core reset found an input port without traffic (%b %b %b) %0d %0d", s_desc_tvalid, comp0_valid, comp1_valid, desc_queue.size(), comp_queue.size()));
     rst_n = 1'b0;
     #0.05;
@@ -952,9 +1133,21 @@ module divot_cxs_tb;
     lane_held = 2'b00;
     lane_count[0] = 0;
     lane_count[1] = 0;
+    comp_total = 0;
     last_read_valid = 1'b0;
     first_access_check = 1'b1;
     accepted_at[index] = cycle;
+    if (direct) begin
+      repeat (hold) @(negedge clk);
+      rst_n = 1'b1;
+
+      // leave test mode once the synchronizer that the pulse set has cleared
+      repeat (ACCESS_EDGE) @(negedge clk);
+      test_mode = 1'b0;
+      reset_direct = 1'b0;
+      clk_half_ns = period_ns / 2.0;
+      return;
+    end
     fork
       begin
         repeat (hold) @(negedge clk);
@@ -1004,8 +1197,10 @@ module divot_cxs_tb;
     kind = kind_of(index);
     case (kind)
       EV_BEAT: begin
-        outstanding++;
-        desc_queue.push_back(index);
+        if ((sub_of(index) & BEAT_DEFERRED) == 0) begin
+          outstanding++;
+          desc_queue.push_back(index);
+        end
       end
       EV_COMP: begin
         outstanding++;
@@ -1055,6 +1250,15 @@ module divot_cxs_tb;
           fair_count[bank] = 0;
         fair_active = fair_left > 0 && sub_of(index) == 1;
         accepted_at[index] = cycle;
+      end
+      EV_RELEASED: begin
+        while (accepted_at[index] < 0) begin
+          for (int ident = param_of(index); ident < param_of(index) + field(index, 0, 16); ident++)
+            if (released[ident] && accepted_at[index] < 0)
+              accepted_at[index] = released_at[ident];
+          if (accepted_at[index] < 0)
+            @(monitor_done);
+        end
       end
       EV_QUIET: begin
         quiet_until = cycle + param_of(index);
@@ -1153,6 +1357,10 @@ module divot_cxs_tb;
       window_histogram[position] = 0;
     foreach (entry_owner[position])
       entry_owner[position] = -1;
+    foreach (group_bank[position])
+      group_bank[position] = -1;
+    foreach (comp_history[position])
+      comp_history[position] = 0;
     comp_current[0] = -1;
     comp_current[1] = -1;
     lane_count[0] = 0;
