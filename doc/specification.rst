@@ -302,7 +302,7 @@ The data flows from north and west to east, and the floorplan follows it. The
 regions that the floorplan stage builds at six banks are given in the
 following table, with x from the west and y from the south edge of the core of
 288.36 x 144.18 um. The widths are those measured in the placement at six
-banks (run record ``six_banks.rst``).
+banks (run record "Placement at six banks").
 
 ===========  ===========================  =====================================================
 Region       Place (um)                   Contents
@@ -378,7 +378,7 @@ odd count takes a whole tile. The floorplan stage runs this check on every
 build and stops with the failing figures.
 
 Every allowed count was synthesized with the same script and run through the
-check (run record ``first_synthesis.rst``, section 3). The results are given
+check (run record "First synthesis and bank count fit", section 3). The results are given
 in the following table. The builds of 6, 7, 9 and 10 banks ran on RTL in which
 the bank differed by a few cells, so their counts carry about 1% of spread.
 
@@ -461,7 +461,7 @@ both.
 The release queue of four entries that the workload's release rate needed was
 the last change before the freeze, and it is the reason why the frozen cell
 area is 858.9 um2 larger than that of the first six-bank synthesis
-(``six_banks.rst``).
+("Placement at six banks").
 
 From the freeze on, the outline stays fixed as the core width and height of
 the layout settings and no longer follows the synthesized area, so a later
@@ -489,7 +489,35 @@ Clock tree
 
 Insertion delay must stay at or below 350 ps and skew at or below 80 ps over
 every flip-flop and every macro clock pin, each macro's internal clock latency
-included.
+included. For this block the two figures are defined as follows, for each
+clock (``clk`` and ``ring_clk``) and at SS and at FF separately:
+
+* Insertion delay is the latest arrival of the rising clock edge at any
+  flip-flop clock pin or memory clock pin, measured from the clock port, with
+  the port's driving cell, the 5% derates, propagated clocks and extracted
+  wires of sign-off's functional mode.
+* Skew is the latest minus the earliest of those arrivals, over every
+  flip-flop and every memory clock pin of the clock.
+
+A memory's internal clock latency adds to the arrival at its pin. The
+memories' typical Liberty views give none, so it is taken as zero, and every
+figure that includes a memory pin is an estimate.
+
+Three reports give clock figures for a build, and only the first applies
+these definitions:
+
+* The clock report (``scripts/clock_report.tcl``, rebuilt by ``make final``)
+  times one corner a session and lists the arrival at every flop group and
+  memory clock pin. It fails when a limit is exceeded, and the README quotes
+  it for the release build.
+* Sign-off's figures ``clock_latency_ns``, ``clock_arrival_*`` and
+  ``clock_skew_ns`` are the sign-off command's own measures. On the same
+  build they read higher than the clock report for the latency (239 against
+  192 ps at SS) and lower for the skew (32.0 against 35.7 ps). The README
+  quotes them beside the clock report's.
+* The layout tool's ``report_clock_latency`` and ``report_clock_skew`` in the
+  final stage's reports count flops only, from the tree's root, and are not
+  quoted.
 
 The tree on ``clk`` has its root at the north clock pin. It is built of SLVT
 ``BUFx12f`` buffers under a ``BUFx16f`` root, which take about a sixth off the
@@ -506,10 +534,10 @@ flops. The memory is clocked about one buffer stage ahead of the flops around
 it, which gives the write data and address paths part of the 50 ps macro hold,
 and the tree nets keep their loads. Joining each memory pin straight to the
 input net of its nearest leaf buffer made the flops under those nets 90 ps
-late and cost 11,082 hold cells (run record ``clock_tree.rst``).
+late and cost 11,082 hold cells (run record "Clock tree and hold repair").
 
 The tree as built at six banks is given in the following table, at SS after
-setup and hold repair (run record ``clock_tree.rst``). The macros' Liberty
+setup and hold repair (run record "Clock tree and hold repair"). The macros' Liberty
 views give no clock latency inside the memory, so it is taken as zero and the
 memory figures are estimates.
 
@@ -538,7 +566,7 @@ row. Straps on M9 run north and south over the whole die and are the block's
 supply pins. Each rail is joined to every M9 strap of its net by a stack of
 single cuts, which keeps its least width on M3 to M8 and so takes one track on
 each signal layer. The grid is given in the following table (run record
-``m8_m9_grid.rst``).
+"Power grid with M8 and M9 straps").
 
 ================  ==========  =============  ===========  ==============================
 Layer             Width (um)  Pitch (um)     Direction    Joined to
@@ -556,7 +584,7 @@ every strap finds a rail of its own net. The M8 straps form a grid of their
 own that joins the M9 straps only, because in the core grid the grid builder
 takes M8 for the layer that the rails must reach and leaves the rows under
 each strap unconnected. Wider M8 straps shorted against the other net's
-stacks (2,396 shorts at 0.40 um, run record ``pdn_straps.rst``), and the grid
+stacks (2,396 shorts at 0.40 um, run record "Power grid straps on M8"), and the grid
 stage stops on any short that the builder reports.
 
 The memories' supply rails on M4 are reached by stacked vias from every M9
@@ -584,7 +612,7 @@ south half of the bank field.
 
 The drop has been estimated once, on the placed design at six banks with the
 earlier grid of 0.40 um M9 straps alone and no clock tree, with every input
-toggling at 0.2 of the clock (run record ``pdn_straps.rst``). The figures are
+toggling at 0.2 of the clock (run record "Power grid straps on M8"). The figures are
 given in the following table. They rest on the macro power estimates above
 and are estimates.
 
@@ -608,7 +636,7 @@ Scan
 Full scan uses the kit's SDFH flops, which are swapped in after the floorplan
 and stitched by location after global placement. Chains 0 to 7 hold the
 ``clk`` flops, 2,071 to 2,072 each, and chain 8 holds the 58 ``ring_clk``
-flops, so no chain mixes clocks (run record ``six_banks.rst``). The SDFH flop
+flops, so no chain mixes clocks (run record "Placement at six banks"). The SDFH flop
 has only a QN output, so every stage inverts. Timing repair leaves pairs of
 inverters in some chains, so the scan shift check predicts each chain's output
 from its count of flops and inverters together. The non-scan registers are the two reset
@@ -623,7 +651,7 @@ Area and outline
 
 The flip-flops were first counted from the register lists of the unit
 designs, as shown in the following table. At six banks the lists give 16,510,
-and synthesis found 16,639 (run record ``six_banks.rst``).
+and synthesis found 16,639 (run record "Placement at six banks").
 
 ====================  ==========  =============================================
 Unit                  Flip-flops  Main registers
@@ -639,11 +667,11 @@ Total                 16,510
 
 The cell area came out larger than the estimate made from these lists (10,200
 um2 at 8 banks, against 15,734 um2 synthesized, run record
-``first_synthesis.rst``). The kit's flops have only an inverted output and
+"First synthesis and bank count fit"). The kit's flops have only an inverted output and
 synthesis keeps every register in the polarity of the RTL, so about half of
 the flops drive an inverter of their own, and each bank adds about 12,300
 cells. The synthesized figures at six banks are given in the following table
-(run record ``six_banks.rst``). The outline derived from them is given in
+(run record "Placement at six banks"). The outline derived from them is given in
 section 7.5.
 
 ======================================  ==========================
@@ -689,7 +717,7 @@ at the middle of the bank field: an arbiter at the east edge put the path from
 the west-most bank at about 910 ps.
 
 At placement the worst path was indeed a crossbar path, at +77.0 ps (run
-record ``six_banks.rst``). The priority bits of the release queue heads decide
+record "Placement at six banks"). The priority bits of the release queue heads decide
 the two grants, a grant pops its bank's queue, and the pop enters that bank's
 free count in the same cycle through eight carry stages (about 250 ps).
 
@@ -736,22 +764,22 @@ that rest on the memories' typical views are marked (est.).
 =======================================  ======================================  ==========================
 Figure                                   Value                                   Run record
 =======================================  ======================================  ==========================
-Standard cells, count and area           89,914 and 12,182 um2 after synthesis,  ``six_banks.rst``
+Standard cells, count and area           89,914 and 12,182 um2 after synthesis,  "Placement at six banks"
                                          95,834 placed, taps aside
-Flip-flops                               16,639                                  ``six_banks.rst``
-Core outline and utilization             288.36 x 144.18 um, 56.0% at the        ``six_banks.rst``
+Flip-flops                               16,639                                  "Placement at six banks"
+Core outline and utilization             288.36 x 144.18 um, 56.0% at the        "Placement at six banks"
                                          start, 61% placed
-Setup WNS and TNS, ``clk``               +116.8 ps and 0 after stitching         ``six_banks.rst``
-Setup WNS, ``clk``, after clock tree     +66.5 ps                                ``clock_tree.rst``
+Setup WNS and TNS, ``clk``               +116.8 ps and 0 after stitching         "Placement at six banks"
+Setup WNS, ``clk``, after clock tree     +66.5 ps                                "Clock tree and hold repair"
 Setup WNS and TNS, ``ring_clk``          not yet measured
-Hold WNS at FF                           +10.0 ps after hold repair              ``clock_tree.rst``
-Hold buffer share of cell area           not yet measured (4,858 hold cells)     ``clock_tree.rst``
-Crossbar path slack                      +77.0 ps after placement                ``six_banks.rst``
+Hold WNS at FF                           +10.0 ps after hold repair              "Clock tree and hold repair"
+Hold buffer share of cell area           not yet measured (4,858 hold cells)     "Clock tree and hold repair"
+Crossbar path slack                      +77.0 ps after placement                "Placement at six banks"
 Pair channel peak placement density      not yet measured
-Global-route overflow                    0                                       ``six_banks.rst``
-Clock insertion delay and skew           262 to 304 ps at the flops, 226 to      ``clock_tree.rst``
+Global-route overflow                    0                                       "Placement at six banks"
+Clock insertion delay and skew           262 to 304 ps at the flops, 226 to      "Clock tree and hold repair"
                                          282 ps at the memory pins (est.)
-Static IR drop per rail                  13.4 mV VDD, 20.7 mV VSS, on the        ``pdn_straps.rst``
+Static IR drop per rail                  13.4 mV VDD, 20.7 mV VSS, on the        "Power grid straps on M8"
                                          earlier grid of M9 straps alone (est.)
 =======================================  ======================================  ==========================
 
@@ -814,7 +842,7 @@ Scan shift and unknown states
 The scan shift check traces every chain of the stitched netlist from
 ``scan_out`` back to ``scan_in`` and flushes a pattern through all nine chains
 in the simulator, with both clocks at 10 ns (run record
-``scan_and_xcheck.rst``). On the placement at six banks every one of the
+"Scan shift and unknown-state check"). On the placement at six banks every one of the
 16,633 scan flops lies on exactly one chain, and each chain showed the 64-bit
 pattern at ``scan_out`` after exactly its length in shifts and with the
 predicted polarity, in 2,216 shifts in all. A netlist with one scan input taken
@@ -834,7 +862,7 @@ Mutation check
 
 The sign-off mutation check inserts single faults into the RTL, 30 anywhere
 in the logic and 20 in control logic, and runs the testbench on each. In
-the whole sign-off of the frozen RTL (run record ``first_signoff.rst``) every
+the whole sign-off of the frozen RTL (run record "First whole sign-off of the frozen RTL") every
 one of the 30 was caught and 16 of the 20. The four survivors lie in the bank
 engine's control logic: the walker's wait flag after a take, the group
 scan's group flag and found bit, and the reset value of one release queue
