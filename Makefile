@@ -171,7 +171,7 @@ $(BUILD)/final/clock_report.txt: $(BUILD)/final/$(DESIGN_TOP).def scripts/clock_
 	CLOCK_DB=$(BUILD)/final/$(DESIGN_TOP).odb CLOCK_CORNER=ff CLOCK_REPORT=$@.ff \
 	    $(call run_pnr,scripts/clock_report.tcl,$(BUILD)/final/clock_report_ff.log)
 	cat $@.ss $@.ff > $@
-	grep -E '^(clk|ring_clk) at' $@
+	grep -E "^(clk|ring_clk) at" $@
 
 $(BUILD)/final/shares.pass: $(BUILD)/final/$(DESIGN_TOP).def scripts/cell_shares.tcl
 	rm -f $@

@@ -79,6 +79,8 @@ if {![dict size $groups] || ![llength $macro_pins]} {
 # ---------------------------------------------------------------- table
 set out [open $::env(CLOCK_REPORT) w]
 set spans {}
+set flop_times {}
+set memory_times {}
 puts $out "Corner $corner, late arrival of the rising edge at the clock pin (ps), from the clock port"
 puts $out ""
 puts $out [format "%-52s %-9s %6s %8s %8s %8s" Group Clock Flops Min Mean Max]
@@ -91,6 +93,7 @@ foreach group [lsort -dictionary [dict keys $groups]] {
         if {$time eq ""} { error "clock report: no arrival at $pin" }
         lappend times $time
         dict lappend spans $clock $time
+        dict lappend flop_times $clock $time
     }
     set low  [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
@@ -110,6 +113,7 @@ foreach pin [lsort -dictionary $macro_pins] {
     set total [expr {$time + $internal}]
     puts $out [format "%-52s %-9s %8.1f %8.1f %8.1f" [string map {\\ ""} $pin] $clock $time $internal $total]
     dict lappend spans $clock $total
+    dict lappend memory_times $clock $total
 }
 puts $out ""
 puts $out "Internal latency: none in the memories' typical Liberty views, taken as 0 (est.)"
@@ -129,6 +133,14 @@ foreach clock [lsort [dict keys $spans]] {
         $clock $corner $high $insertion_max $skew $skew_max [llength $times] $verdict]
     puts $out $line
     puts "clock report: $line"
+    foreach {kind times} [list flops [dict get $flop_times $clock] "memory pins" \
+            [expr {[dict exists $memory_times $clock] ? [dict get $memory_times $clock] : {}}]] {
+        if {![llength $times]} continue
+        set line [format "%s at %s: %s from %.1f to %.1f ps" $clock $corner $kind \
+            [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+        puts $out $line
+        puts "clock report: $line"
+    }
 }
 close $out
 if {$failures} {
