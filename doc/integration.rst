@@ -79,14 +79,14 @@ pin against the partner logic by these figures, so that the partner's
 registers and the block's registers see the same edge. The memory figures
 take the memories' internal latency as zero (est.).
 
-==============  ======  ==========================  ===================  ==========
-Clock           Corner  Flops, min to max (ps)      Memory pins (ps)     Skew (ps)
-==============  ======  ==========================  ===================  ==========
-``clk``         SS      see the clock report        156.4 to 176.1       35.7
-``clk``         FF      see the clock report        see the report       24.9
-``ring_clk``    SS      up to 66.2                  --                   0.4
-``ring_clk``    FF      up to 37.9                  --                   0.2
-==============  ======  ==========================  ===================  ==========
+==============  ======  ======================  =======================  =========
+Clock           Corner  Flops (ps)              Memory pins (ps, est.)   Skew (ps)
+==============  ======  ======================  =======================  =========
+``clk``         SS      157.0 to 192.1          156.4 to 176.1           35.7
+``clk``         FF      96.2 to 116.7           91.8 to 104.3            24.9
+``ring_clk``    SS      65.8 to 66.2            --                       0.4
+``ring_clk``    FF      37.6 to 37.9            --                       0.2
+==============  ======  ======================  =======================  =========
 
 The full clock report, with every flop group and memory clock pin, is
 rebuilt by ``make final`` as ``build/final/clock_report.txt``.
