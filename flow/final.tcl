@@ -16,7 +16,8 @@ file mkdir $build/final/reports
 # Written before extraction, which drops the router's patches
 write_def     $build/final/$top.def
 write_db      $build/final/$top.odb
-write_verilog $build/final/$top.v
+# Fill and tap cells have no logic, and simulation models lack them
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $build/final/$top.v
 write_sdc     $build/final/$top.sdc
 write_hold_cells $build/final/hold_cells.txt
 

@@ -48,7 +48,7 @@ close $file
 file delete $views/$top.lef.new
 
 # ---------------------------------------------------------------- netlist
-write_verilog $views/$top.v
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $views/$top.v
 
 # ---------------------------------------------------------------- constraints by mode
 # Each mode is read on the slow corner's extracted wires, so that it picks
