@@ -276,9 +276,12 @@ $(BUILD)/equivalence/pass: $(BUILD)/place/6_stitch.odb
 # ---------------------------------------------------------------- sign-off
 # Rebuilds whatever is stale, runs the project's own checks on the signed
 # database and then the whole sign-off. Run one at a time and alone: the
-# sign-off's proof of the netlist against the RTL needs about 34 GB.
+# sign-off's proof of the netlist against the RTL needs about 34 GB, and
+# beside the other checks at full width it was killed for memory on a
+# 48 GB machine, so the run is held to 8 cores and wants swap space.
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 SIGNOFF_FLAGS  ?=
+SIGNOFF_CORES  ?= 8
 
 own-checks: final check views
 	python3 scripts/scan_shift.py --netlist $(BUILD)/final/$(DESIGN_TOP).v
@@ -286,7 +289,7 @@ own-checks: final check views
 	@echo "own checks: utilization and floorplan, clock report, hold and SLVT shares, views, scan shift, four-state reset PASS"
 
 signoff: own-checks
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1 \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1 \
 	    || { tail -60 $(BUILD)/signoff.log; exit 1; }
 	tail -45 $(BUILD)/signoff.log
 
