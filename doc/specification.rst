@@ -536,10 +536,11 @@ and the tree nets keep their loads. Joining each memory pin straight to the
 input net of its nearest leaf buffer made the flops under those nets 90 ps
 late and cost 11,082 hold cells (run record "Clock tree and hold repair").
 
-The tree as built at six banks is given in the following table, at SS after
-setup and hold repair (run record "Clock tree and hold repair"). The macros' Liberty
-views give no clock latency inside the memory, so it is taken as zero and the
-memory figures are estimates.
+The tree of the release build meets both limits at SS and FF, with the
+figures given in the integration notes (section Clocks). The tree as first
+built at six banks, before the RTL freeze, is given in the following table,
+at SS after setup and hold repair (run record "Clock tree and hold repair"),
+with its memory figures as estimates.
 
 ================================  ============  ====================
 Figure                            Target        Built
@@ -756,32 +757,10 @@ of the standard-cell area.
 Measured figures
 ----------------
 
-The figures measured at six banks are given in the following table, each with
-the run record that gives it. They are those of the RTL of the placement at
-six banks, before the release queue was deepened to four entries, and figures
-that rest on the memories' typical views are marked (est.).
-
-=======================================  ======================================  ==========================
-Figure                                   Value                                   Run record
-=======================================  ======================================  ==========================
-Standard cells, count and area           89,914 and 12,182 um2 after synthesis,  "Placement at six banks"
-                                         95,834 placed, taps aside
-Flip-flops                               16,639                                  "Placement at six banks"
-Core outline and utilization             288.36 x 144.18 um, 56.0% at the        "Placement at six banks"
-                                         start, 61% placed
-Setup WNS and TNS, ``clk``               +116.8 ps and 0 after stitching         "Placement at six banks"
-Setup WNS, ``clk``, after clock tree     +66.5 ps                                "Clock tree and hold repair"
-Setup WNS and TNS, ``ring_clk``          not yet measured
-Hold WNS at FF                           +10.0 ps after hold repair              "Clock tree and hold repair"
-Hold buffer share of cell area           not yet measured (4,858 hold cells)     "Clock tree and hold repair"
-Crossbar path slack                      +77.0 ps after placement                "Placement at six banks"
-Pair channel peak placement density      not yet measured
-Global-route overflow                    0                                       "Placement at six banks"
-Clock insertion delay and skew           262 to 304 ps at the flops, 226 to      "Clock tree and hold repair"
-                                         282 ps at the memory pins (est.)
-Static IR drop per rail                  13.4 mV VDD, 20.7 mV VSS, on the        "Power grid straps on M8"
-                                         earlier grid of M9 straps alone (est.)
-=======================================  ======================================  ==========================
+The figures of release 1.0 are given with their sources in the README
+(section Results) and in the run record "Release 1.0", and the clock arrivals
+by corner in the integration notes (section Clocks). Earlier figures, with
+the RTL of each stage, stay in the run records named in this document.
 
 Verification
 ============

@@ -27,6 +27,7 @@ Record                      Stage reached  WNS     TNS  Hold    Overflow  DRC  A
 ``rtl_freeze.rst``          synthesis      --      --   --      --        --   13,041 um2, 56%
 ``first_signoff.rst``       sign-off       +0.056  0    +0.008  0         0    15,836 um2, 63%
 ``die_outline.rst``         sign-off       +0.091  0    +0.009  0         0    15,767 um2, 63%
+``release_1_0.rst``         sign-off       +0.091  0    +0.009  0         0    15,767 um2, 63%
 ==========================  =============  ======  ===  ======  ========  ===  ===============
 
 2 Conditions

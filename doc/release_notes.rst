@@ -1,0 +1,80 @@
+..
+   =============================================================================
+   release_notes.rst : DIVOT-CXS release notes
+   =============================================================================
+
+===========================
+DIVOT-CXS release notes
+===========================
+
+.. sectnum::
+   :suffix: .
+
+Release 1.0
+===========
+
+Release 1.0 is the block at commit ab140cc: the frozen RTL of commit
+31f40d1 at six banks, laid out flat in ASAP7 on a 2:1 die of 298.08 x 149.04
+um. It was built from a clean checkout with ``make signoff``, which ran the
+project's own checks and the whole sign-off (run record "Release 1.0").
+
+Every own check passed, and the whole sign-off ended ``SIGNOFF PASS
+divot_cxs: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults``, in both modes at SS, TT and FF: setup +90.5 ps at SS, hold +9.1 ps
+at FF, static drop 1.57% (est.), DRC and LVS clean. The run under the release
+bars (``signoff run signoff/divot_cxs.toml --release``) was started on the
+same build and had not ended when these notes were written, so the release
+verdict is open.
+
+Contents
+========
+
+The release holds the following, all rebuilt by the Makefile from the
+repository and none of the built files committed.
+
+==================  =========================================================
+Item                Content
+==================  =========================================================
+RTL                 ``rtl/``, top ``divot_cxs``, ``BANKS`` = 6, frozen at
+                    commit 31f40d1, with the memory models in ``models/``
+Constraints         ``constraints/func.sdc``, ``shift.sdc`` and
+                    ``environment.sdc``
+Layout              ``make final``: routed and ECO'd database, DEF, GDS,
+                    netlist, SPEF, clock report and cell shares
+Hand-off views      ``make views``: GDS, abstract LEF, Liberty at SS, FF and
+                    TT, netlist, SPEF per corner, SDC per mode, with their
+                    read-back check
+Verification        testbench of 12 runs, reference model, message and bank
+                    pipeline models, scan shift and four-state checks
+Documents           specification, interface, bank engine, design review,
+                    integration notes and these notes
+==================  =========================================================
+
+Open items
+==========
+
+The following items stay open in this release, each with its figure and
+reason.
+
+* The run under the release bars has not yet ended on the release build.
+* Mutants 102 and 110 of the bank's group scan survive the testbench,
+  within the sign-off bars (30 of 30 and 18 of 20 caught). Mutant 102 only
+  changes which woken group a busy walker takes first, which the interface
+  leaves free. Mutant 110 differs only in the cycle after a take, when the
+  walker ignores the candidate, so no port shows it.
+* Scan is checked for shift and reset only. Capture, ATPG and fault
+  coverage are not covered, and the SRAM macros have no self-test.
+* The Liberty views leave the clock-to-output derates and the setup false
+  path from ``ring_rst_n`` to ``ring_out`` to the chip, and are up to 7.2 ps
+  optimistic on intake hold (integration notes, section Hand-off views).
+
+Estimates
+=========
+
+The platform's SRAM macros have typical timing views only, no layout and no
+stated power, so the following rest on estimates: every timing figure of a
+path or clock pin at a memory (the memories' internal clock latency is taken
+as zero), the skew that includes the memory pins, power and static IR drop
+(the memories' power at full access rate is stated in the sign-off
+configuration), and DRC and LVS inside the memories, which take them as their
+LEF pins.
