@@ -20,6 +20,7 @@ run: $(BUILD)/Vtb_ring
 	$(BUILD)/Vtb_ring
 
 $(BUILD)/Vtb_ring: $(RTL) tb_ring.cpp
+	mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 4 -Wno-fatal -Wno-UNUSEDPARAM --top-module tb_ring \
 	  -Mdir $(BUILD) -o Vtb_ring $(RTL) tb_ring.cpp
 

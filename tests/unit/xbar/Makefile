@@ -20,6 +20,7 @@ run: $(BUILD)/Vtb_xbar
 	$(BUILD)/Vtb_xbar
 
 $(BUILD)/Vtb_xbar: $(RTL) tb_xbar.cpp
+	mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 4 -Wno-fatal -Wno-UNUSEDPARAM --top-module tb_xbar \
 	  -Mdir $(BUILD) -o Vtb_xbar $(RTL) tb_xbar.cpp
 
