@@ -45,7 +45,7 @@ export SDC SYN_DIR NETLIST
 include tools/tools.mk
 
 # ---------------------------------------------------------------- targets
-.PHONY: all synth floorplan place cts route final gds final-image picture eco ir ir-cases shares-cases clock-cases check check-cases flow-cases early equivalence own-checks signoff flow image congestion clean FORCE
+.PHONY: all unit synth floorplan place cts route final gds final-image picture eco ir ir-cases shares-cases clock-cases check check-cases flow-cases early equivalence own-checks signoff flow image congestion clean FORCE
 all: flow
 
 synth:     $(BUILD)/syn/$(DESIGN_TOP).v
@@ -272,6 +272,10 @@ $(BUILD)/signoff_early/pass: $(BUILD)/place/6_stitch.odb
 $(BUILD)/equivalence/pass: $(BUILD)/place/6_stitch.odb
 	$(call run_equivalence,$(BUILD)/equivalence,$(BUILD)/place/$(DESIGN_TOP).v,$(BUILD)/syn/stages)
 	touch $@
+
+# ---------------------------------------------------------------- unit testbenches
+unit:
+	scripts/unit_tests.sh
 
 # ---------------------------------------------------------------- sign-off
 # Rebuilds whatever is stale, runs the project's own checks on the signed

@@ -5,16 +5,17 @@
 include Makefile
 
 # ---------------------------------------------------------------- steps
-# The sign-off command's function checks run beside the layout steps, which
-# keep to one make branch because their stamps are shared.
-CI_STEPS := ci-function ci-layout
+# The sign-off command's function checks and the unit testbenches run beside
+# the layout steps, which keep to one make branch because their stamps are
+# shared.
+CI_STEPS := ci-function ci-layout ci-unit
 
 .PHONY: ci $(CI_STEPS) ci-scan
 
 ci:
 	@rm -f $(BUILD)/ci/*.pass
 	@mkdir -p $(BUILD)/ci
-	$(MAKE) -f ci.mk -j2 --no-print-directory $(CI_STEPS)
+	$(MAKE) -f ci.mk -j3 --no-print-directory $(CI_STEPS)
 	@passed=$$(ls $(BUILD)/ci/*.pass | wc -l); \
 	 echo "$$passed passed, 0 failed"
 
@@ -26,6 +27,12 @@ ci-function:
 	    || { tail -40 $(BUILD)/ci/function.log; exit 1; }
 	tail -12 $(BUILD)/ci/function.log
 	@touch $(BUILD)/ci/function.pass
+
+# ---------------------------------------------------------------- unit testbenches
+ci-unit:
+	@mkdir -p $(BUILD)/ci
+	scripts/unit_tests.sh
+	@touch $(BUILD)/ci/unit.pass
 
 # ---------------------------------------------------------------- layout through global placement
 ci-layout:
