@@ -13,18 +13,19 @@ DIVOT-CXS release notes
 Release 1.0
 ===========
 
-Release 1.0 is the block at commit ab140cc: the frozen RTL of commit
+Release 1.0 is the block at commit 8fe1289: the frozen RTL of commit
 31f40d1 at six banks, laid out flat in ASAP7 on a 2:1 die of 298.08 x 149.04
 um. It was built from a clean checkout with ``make signoff``, which ran the
-project's own checks and the whole sign-off (run record "Release 1.0").
+project's own checks and the whole sign-off, and the run under the release
+bars followed on the same build (run record "Release 1.0").
 
 Every own check passed, and the whole sign-off ended ``SIGNOFF PASS
 divot_cxs: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
 faults``, in both modes at SS, TT and FF: setup +90.5 ps at SS, hold +9.1 ps
 at FF, static drop 1.57% (est.), DRC and LVS clean. The run under the release
-bars (``signoff run signoff/divot_cxs.toml --release``) was started on the
-same build and had not ended when these notes were written, so the release
-verdict is open.
+bars (``signoff run signoff/divot_cxs.toml --release``), with nothing on the
+pending list, ended with the same verdict and figures, so release 1.0 is
+signed off.
 
 Contents
 ========
@@ -44,8 +45,9 @@ Layout              ``make final``: routed and ECO'd database, DEF, GDS,
 Hand-off views      ``make views``: GDS, abstract LEF, Liberty at SS, FF and
                     TT, netlist, SPEF per corner, SDC per mode, with their
                     read-back check
-Verification        testbench of 12 runs, reference model, message and bank
-                    pipeline models, scan shift and four-state checks
+Verification        testbench of 12 runs, unit testbenches of five units,
+                    reference model, message and bank pipeline models, scan
+                    shift and four-state checks
 Documents           specification, interface, bank engine, design review,
                     integration notes and these notes
 ==================  =========================================================
@@ -56,12 +58,15 @@ Open items
 The following items stay open in this release, each with its figure and
 reason.
 
-* The run under the release bars has not yet ended on the release build.
-* Mutants 102 and 110 of the bank's group scan survive the testbench,
-  within the sign-off bars (30 of 30 and 18 of 20 caught). Mutant 102 only
-  changes which woken group a busy walker takes first, which the interface
-  leaves free. Mutant 110 differs only in the cycle after a take, when the
-  walker ignores the candidate, so no port shows it.
+* Mutants 102 and 110 of the bank's group scan survive the top-level
+  testbench, within the sign-off bars (30 of 30 and 18 of 20 caught in the
+  release run). Mutant 102 only changes which woken group a busy walker
+  takes first, which the interface leaves free, and keeps the engine's clock
+  enabled. Mutant 110 differs only in the cycle after a take, when the walker
+  ignores the candidate, so by that reasoning no port shows it. The unit
+  testbench of the slot bits and group scan (``make unit``, added after
+  commit 8fe1289) catches both on mutated copies, but sign-off's mutant check
+  runs only the top-level testbench.
 * Scan is checked for shift and reset only. Capture, ATPG and fault
   coverage are not covered, and the SRAM macros have no self-test.
 * The Liberty views leave the clock-to-output derates and the setup false

@@ -5,22 +5,25 @@ Release 1.0
 1 Run
 =====
 
-Release 1.0 was built at commit ab140cc from a clean clone, with ``build/``
+Release 1.0 was built at commit 8fe1289 from a clean clone, with ``build/``
 linked to an empty folder and nothing else running on the machine (15 cores,
 48 GB, 40 GB of swap). ``make signoff`` ran synthesis, the layout stages, the
 ECO stage, the final views and the hand-off views, the project's own checks,
 and then the whole sign-off (``signoff run signoff/divot_cxs.toml -j 8``).
-The own checks took 15 minutes from the clean clone and the whole sign-off
-2 hours 11 minutes, with up to 48 GB of memory and 7.4 GB of swap in use at
-its peak. ``make signoff`` exited 0.
+It took 59.5 minutes in all, of which the whole sign-off took 52, and exited
+0. When sampled during the sign-off, 46 of 48 GB of memory and 11 GB of swap
+were in use. The run under the release bars (``signoff run
+signoff/divot_cxs.toml -j 8 --release``) followed on the same build and
+checkout, alone on the machine, took 55 minutes and also ended ``SIGNOFF
+PASS`` (section 5).
 
-The run under the release bars (``signoff run signoff/divot_cxs.toml
---release``) was started on the same build after it and had not ended when
-this record was written, so its verdict is not part of this record.
-
-The flow is deterministic at 8 threads: the final DEF of this build is equal,
-byte for byte, to that of the build of commit 1df5465 (run record "2:1 die and
-FF timing with its wire loads").
+Commit 8fe1289 holds the same design, constraints and flow as commit ab140cc,
+and differs from it in documents only. A clean-clone run of ``make signoff``
+at ab140cc had ended ``SIGNOFF PASS`` with the figures of this record, and its
+run under the release bars had not ended when that machine was shut down, so
+both runs were made again at 8fe1289. Every figure of the sign-off summary is
+equal between the two builds, and the picture drawn from this build's final
+DEF by ``make picture`` is equal, byte for byte, to ``doc/layout.png``.
 
 2 Own checks
 ============
@@ -95,44 +98,46 @@ FF. Its lines follow, with its notes left out.
 
 .. code-block:: text
 
-   N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 82 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 58 s
+   PASS  size         2 of 2 items passed, 58 s
    N/A   antenna      the kit has no antenna rules
-   PASS  structure    7 of 7 items passed, 100 s
-   PASS  design       14 of 14 items passed, 111 s
-   PASS  bench        16 of 16 items passed, 143 s
-   PASS  coverage     3 of 3 items passed, 147 s
-   PASS  grid         7 of 7 items passed, 236 s
-   PASS  crossings    7 of 7 items passed, 350 s
-   PASS  equiv        6 of 6 items passed, 519 s
-   PASS  lvs          7 of 7 items passed, 1172 s
-   PASS  placement    4 of 4 items passed, 1234 s
-   PASS  electrical   13 of 13 items passed, 1880 s
-   PASS  parasitics   3 of 3 items passed, 1886 s
-   PASS  slack        42 of 42 items passed, 1893 s
-   PASS  corners      11 of 11 items passed, 1894 s
-   PASS  gatesim      24 of 24 items passed, 1987 s
-   PASS  drc          3 of 3 items passed, 2804 s
-   PASS  mutants      2 of 2 items passed, 2992 s
-   PASS  rtl          6 of 6 items passed, 3117 s
-   PASS  power        4 of 4 items passed, 4879 s
-   PASS  exceptions   3 of 3 items passed, 6903 s
-   PASS  constrained  19 of 19 items passed, 6904 s
-   PASS  clocks       16 of 16 items passed, 6905 s
-   PASS  sdc          23 of 23 items passed, 6906 s
-   PASS  macros       15 of 15 items passed, 7030 s
-   PASS  ir           2 of 2 items passed, 7530 s
-   PASS  routing      6 of 6 items passed, 7857 s
+   PASS  structure    7 of 7 items passed, 77 s
+   PASS  coverage     3 of 3 items passed, 80 s
+   PASS  bench        16 of 16 items passed, 80 s
+   PASS  grid         7 of 7 items passed, 133 s
+   PASS  crossings    7 of 7 items passed, 164 s
+   PASS  equiv        6 of 6 items passed, 220 s
+   PASS  lvs          7 of 7 items passed, 361 s
+   PASS  placement    4 of 4 items passed, 419 s
+   PASS  power        4 of 4 items passed, 712 s
+   PASS  parasitics   3 of 3 items passed, 930 s
+   PASS  electrical   13 of 13 items passed, 931 s
+   PASS  slack        42 of 42 items passed, 935 s
+   PASS  corners      11 of 11 items passed, 935 s
+   PASS  gatesim      24 of 24 items passed, 1001 s
+   PASS  drc          3 of 3 items passed, 1312 s
+   PASS  mutants      2 of 2 items passed, 1499 s
+   PASS  rtl          6 of 6 items passed, 1535 s
+   PASS  macros       15 of 15 items passed, 1806 s
+   PASS  exceptions   3 of 3 items passed, 2699 s
+   PASS  clocks       16 of 16 items passed, 2700 s
+   PASS  constrained  19 of 19 items passed, 2700 s
+   PASS  sdc          23 of 23 items passed, 2700 s
+   PASS  ir           2 of 2 items passed, 2839 s
+   PASS  routing      6 of 6 items passed, 3145 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        13 of 13 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       18 of 18 items passed, 0 s
+   figures: bench_releases_per_cycle=2 bench_wakeup_cycles=8 synth_cells=94782
+     die_area_um2=44426 core_area_um2=43132 cell_area_um2=15767
+     wire_length_um=9.2945e+05 power_mw=109.87 period_ns=1.111
+     setup_slack_ns=0.090521 hold_slack_ns=0.009067 timed_endpoints=75562
+     exceptions=19 excepted_endpoints=52157 max_delays_ns=1.1 die_aspect=2
    SIGNOFF PASS divot_cxs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   figures: bench_releases_per_cycle=2 bench_wakeup_cycles=8 synth_cells=94782 die_area_um2=44426
-     core_area_um2=43132 cell_area_um2=15767 power_mw=109.87 period_ns=1.111 setup_slack_ns=0.090521
-     hold_slack_ns=0.009067 die_aspect=2
 
 The worst setup path at SS runs from a free-queue valid flop of bank 0 to
 the address of its descriptor memory, and is an estimate because it ends at a
@@ -185,11 +190,60 @@ coverage. The DRC deck ran on the windows that sign-off draws, and markers in
 the rules that stock blocks break too are not judged by it.
 
 
-5 Runs before this one
+5 Release bars
+==============
+
+The run under the release bars judged the same build with every check, and
+nothing was on the pending list. Its lines follow, with its notes left out.
+Its notes are the same 24 as those of the whole sign-off.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 39 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 61 s
+   PASS  design       14 of 14 items passed, 65 s
+   PASS  bench        16 of 16 items passed, 80 s
+   PASS  coverage     3 of 3 items passed, 86 s
+   PASS  placement    4 of 4 items passed, 98 s
+   PASS  crossings    7 of 7 items passed, 162 s
+   PASS  grid         7 of 7 items passed, 487 s
+   PASS  equiv        6 of 6 items passed, 505 s
+   PASS  lvs          7 of 7 items passed, 577 s
+   PASS  power        4 of 4 items passed, 897 s
+   PASS  parasitics   3 of 3 items passed, 1099 s
+   PASS  electrical   13 of 13 items passed, 1100 s
+   PASS  slack        42 of 42 items passed, 1105 s
+   PASS  corners      11 of 11 items passed, 1108 s
+   PASS  gatesim      24 of 24 items passed, 1213 s
+   PASS  drc          3 of 3 items passed, 1479 s
+   PASS  mutants      2 of 2 items passed, 1710 s
+   PASS  rtl          6 of 6 items passed, 1772 s
+   PASS  ir           2 of 2 items passed, 2106 s
+   PASS  macros       15 of 15 items passed, 2152 s
+   PASS  clocks       16 of 16 items passed, 2952 s
+   PASS  constrained  19 of 19 items passed, 2952 s
+   PASS  exceptions   3 of 3 items passed, 2952 s
+   PASS  sdc          23 of 23 items passed, 2953 s
+   PASS  routing      6 of 6 items passed, 3215 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        13 of 13 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_releases_per_cycle=2 bench_wakeup_cycles=8 synth_cells=94782
+     die_area_um2=44426 core_area_um2=43132 cell_area_um2=15767
+     wire_length_um=9.2945e+05 power_mw=109.87 period_ns=1.111
+     setup_slack_ns=0.090521 hold_slack_ns=0.009067 timed_endpoints=75562
+     exceptions=19 excepted_endpoints=52157 max_delays_ns=1.1 die_aspect=2
+   SIGNOFF PASS divot_cxs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+6 Runs before this one
 ======================
 
-Two earlier clean-clone runs of ``make signoff`` stopped, and each led to a
-change before this run:
+Three earlier clean-clone runs of ``make signoff`` came before this one:
 
 * At commit bd3bdbc the scan shift check of the own checks could not build
   its simulation of the final netlist, which held 514,911 fill and tap cells
@@ -201,3 +255,6 @@ change before this run:
   alone) ran beside two proofs of 11.6 GB each, the DRC windows (10.9 GB) and
   several timing sessions. The run was stopped. ``make signoff`` now holds
   the sign-off to 8 cores, and the machine was given 40 GB of swap space.
+* At commit ab140cc ``make signoff`` ended ``SIGNOFF PASS`` with the figures
+  of this record, and the run under the release bars that followed it had not
+  ended when the machine was shut down.
