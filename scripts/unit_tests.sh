@@ -11,49 +11,41 @@ cd "$root"
 out=build/unit
 mkdir -p "$out"
 
-# ---------------------------------------------------------------- units
+names="bank intake scoreboard crossbar ring slots"
+wanted=" ${*:-$names} "
+for name in $wanted; do
+  [[ " $names " == *" $name "* ]] || { echo "unit: no testbench named $name"; exit 1; }
+done
+
 # Some testbenches end with exit code 0 after a failure, so each also needs
 # its own pass line in the log.
-declare -A pattern=(
-  [bank]='^[0-9]+ checks, 0 errors$'
-  [intake]='^PASS tb_intake'
-  [scoreboard]='^PASS tb_scoreboard'
-  [crossbar]='^PASS: 0 errors'
-  [ring]='^PASS: 0 errors'
-  [slots]='^slots: 3 seeds passed, 2 mutants caught'
-)
-declare -A command=(
-  [bank]='sh tests/unit/bank/run.sh'
-  [intake]='sh tests/unit/intake/run.sh'
-  [scoreboard]='sh tests/unit/scoreboard/run.sh'
-  [crossbar]='make --no-print-directory -C tests/unit/xbar run'
-  [ring]='make --no-print-directory -C tests/unit/ring run'
-  [slots]='sh tests/unit/slots/run.sh'
-)
-names=(bank intake scoreboard crossbar ring slots)
-if [ $# -gt 0 ]; then
-  names=("$@")
-fi
-
-# ---------------------------------------------------------------- runs
+ran=0
 failed=0
-for name in "${names[@]}"; do
-  if [ -z "${command[$name]:-}" ]; then
-    echo "unit: no testbench named $name"
-    exit 1
-  fi
+unit() {
+  local name=$1 pattern=$2 start
+  shift 2
+  [[ "$wanted" == *" $name "* ]] || return 0
+  ran=$((ran + 1))
   start=$(date +%s)
-  if ${command[$name]} > "$out/$name.log" 2>&1 && grep -Eq "${pattern[$name]}" "$out/$name.log"; then
+  if "$@" > "$out/$name.log" 2>&1 && grep -Eq "$pattern" "$out/$name.log"; then
     printf 'unit: %-11s pass %4d s\n' "$name" $(( $(date +%s) - start ))
   else
     printf 'unit: %-11s FAIL %4d s, log %s\n' "$name" $(( $(date +%s) - start )) "$out/$name.log"
     grep -m 3 -iE 'error|fail' "$out/$name.log" | sed 's/^/      /'
     failed=$((failed + 1))
   fi
-done
+}
+
+# ---------------------------------------------------------------- units
+unit bank       '^[0-9]+ checks, 0 errors$'                sh tests/unit/bank/run.sh
+unit intake     '^PASS tb_intake'                          sh tests/unit/intake/run.sh
+unit scoreboard '^PASS tb_scoreboard'                      sh tests/unit/scoreboard/run.sh
+unit crossbar   '^PASS: 0 errors'                          make --no-print-directory -C tests/unit/xbar run
+unit ring       '^PASS: 0 errors'                          make --no-print-directory -C tests/unit/ring run
+unit slots      '^slots: 3 seeds passed, 2 mutants caught' sh tests/unit/slots/run.sh
 
 if [ "$failed" -ne 0 ]; then
-  echo "unit: $failed of ${#names[@]} testbenches failed"
+  echo "unit: $failed of $ran testbenches failed"
   exit 1
 fi
-echo "unit: every testbench passed (${#names[@]})"
+echo "unit: every testbench passed ($ran)"

@@ -103,7 +103,7 @@ module tb_slots;
     end
   endtask
 
-  // ---------------------------------------------------------------- model helpers
+  // ---------------------------------------------------------------- model functions
   function automatic bit group_live(int group);
     return (|model_woken[0][group*8 +: 8]) || (|model_woken[1][group*8 +: 8]);
   endfunction
