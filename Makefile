@@ -33,19 +33,26 @@ CELL_LEFS    := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5
 MACRO_LEFS   := $(MACROS:%=$(LEF_DIR)/%.lef)
 SET_RC       := $(PLATFORM_DIR)/setRC.tcl
 
-SDC          := constraints/func.sdc
-SDC_FILES    := constraints/func.sdc constraints/shift.sdc constraints/environment.sdc
+# The layout is closed at the 1.0 GHz grade's period, which the 0.9 GHz
+# grade's constraints then also meet on the same database
+SDC          := constraints/func_1ghz.sdc
+SHIFT_SDC    := constraints/shift_1ghz.sdc
+CLK_PERIOD   := 1000
+CORE_BOUND   := 1000
+SDC_FILES    := constraints/func.sdc constraints/func_1ghz.sdc constraints/func_body.sdc \
+                constraints/shift.sdc constraints/shift_1ghz.sdc constraints/shift_body.sdc constraints/environment.sdc
 
 SYN_DIR      := $(BUILD)/syn
 NETLIST      := $(SYN_DIR)/$(DESIGN_TOP).v
 
 export DESIGN_TOP RTL_FILES THREADS PLATFORM_DIR CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS SET_RC
-export SDC SYN_DIR NETLIST
+export SDC SHIFT_SDC SYN_DIR NETLIST
 
 include tools/tools.mk
 
 # ---------------------------------------------------------------- targets
-.PHONY: all unit synth floorplan place cts route final gds final-image picture eco ir ir-cases shares-cases clock-cases check check-cases flow-cases early equivalence own-checks signoff flow image congestion clean FORCE
+# SIGNOFF_CONFIGS is set with the sign-off targets below
+.PHONY: all unit model synth floorplan place cts route final gds final-image picture eco ir ir-cases shares-cases clock-cases check check-cases flow-cases early equivalence own-checks signoff flow image congestion clean FORCE
 all: flow
 
 synth:     $(BUILD)/syn/$(DESIGN_TOP).v
@@ -262,11 +269,16 @@ flow-cases: $(BUILD)/fp/4_scan.odb
 	$(call flow_case,open_supply,place,FLOW_CASE=tests/cases/flow_open_supply.tcl,supplies: )
 	$(call flow_case,strap_offset,pdn,FLOW_CASE=tests/cases/flow_strap_offset.tcl,pdn: .*PDN-0252)
 
+# Both speed grades judge the placed design early, each in a folder of its own
 $(BUILD)/signoff_early/pass: $(BUILD)/place/6_stitch.odb
 	rm -f $@
-	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --early $(BUILD)/place/6_stitch.def --out $(BUILD)/signoff_early \
-	    > $(BUILD)/signoff_early.log 2>&1 || { tail -30 $(BUILD)/signoff_early.log; exit 1; }
-	tail -1 $(BUILD)/signoff_early.log
+	@mkdir -p $(@D)
+	for config in $(SIGNOFF_CONFIGS); do \
+	    name=$$(basename $$config .toml); \
+	    signoff run $$config -j $(THREADS) --early $(BUILD)/place/6_stitch.def --out $(BUILD)/signoff_early/$$name \
+	        > $(BUILD)/signoff_early/$$name.log 2>&1 || { tail -30 $(BUILD)/signoff_early/$$name.log; exit 1; }; \
+	    tail -1 $(BUILD)/signoff_early/$$name.log; \
+	done
 	touch $@
 
 $(BUILD)/equivalence/pass: $(BUILD)/place/6_stitch.odb
@@ -279,11 +291,15 @@ unit:
 
 # ---------------------------------------------------------------- sign-off
 # Rebuilds whatever is stale, runs the project's own checks on the signed
-# database and then the whole sign-off. Run one at a time and alone: the
-# sign-off's proof of the netlist against the RTL needs about 34 GB, and
-# beside the other checks at full width it was killed for memory on a
-# 48 GB machine, so the run is held to 8 cores and wants swap space.
-SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+# database and then the whole sign-off of each speed grade, one after the
+# other: the specification's 0.9 GHz (divot_cxs.toml) and 1.0 GHz
+# (divot_cxs_1ghz.toml), on the one layout closed at 1.0 GHz. Run it alone:
+# the sign-off's proof of the netlist against the RTL alone needs about
+# 34 GB, so the core count is held to what fits 48 GB without swap.
+SIGNOFF_CONFIGS := signoff/$(DESIGN_TOP).toml signoff/$(DESIGN_TOP)_1ghz.toml
+# The function checks (bench, coverage, mutants) do not depend on the clock,
+# and CI runs them with the specification's configuration
+SIGNOFF_CONFIG  := $(firstword $(SIGNOFF_CONFIGS))
 SIGNOFF_FLAGS  ?=
 SIGNOFF_CORES  ?= 8
 
@@ -293,9 +309,18 @@ own-checks: final check views
 	@echo "own checks: utilization and floorplan, clock report, hold and SLVT shares, views, scan shift, four-state reset PASS"
 
 signoff: own-checks
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1 \
-	    || { tail -60 $(BUILD)/signoff.log; exit 1; }
-	tail -45 $(BUILD)/signoff.log
+	@for config in $(SIGNOFF_CONFIGS); do \
+	    name=$$(basename $$config .toml); \
+	    echo "signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name"; \
+	    signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name > $(BUILD)/signoff_$$name.log 2>&1 \
+	        || { tail -60 $(BUILD)/signoff_$$name.log; exit 1; }; \
+	    tail -45 $(BUILD)/signoff_$$name.log; \
+	done
+
+# ---------------------------------------------------------------- protocol models
+# The two message and pipeline models of the specification (outside CI)
+model:
+	$(MAKE) -C model model
 
 # ---------------------------------------------------------------- congestion and picture
 $(BUILD)/place/congestion.log: $(BUILD)/place/6_stitch.odb flow/congestion.tcl

@@ -56,14 +56,10 @@ ci-scan:
 	scripts/xcheck.sh --strict --case tests/cases/xcheck_cxs_egress_lane.sv
 
 # ---------------------------------------------------------------- single checks, outside CI
-.PHONY: model scan-shift xcheck
+.PHONY: scan-shift xcheck
 
 scan-shift: $(BUILD)/place/6_stitch.odb
 	python3 scripts/scan_shift.py --netlist $(BUILD)/place/$(DESIGN_TOP).v
 
 xcheck:
 	scripts/xcheck.sh --strict
-
-# ---------------------------------------------------------------- protocol models, outside CI
-model:
-	$(MAKE) -C model model

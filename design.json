@@ -84,6 +84,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
+      "constraints/func_1ghz.sdc",
       "constraints/func.sdc"
     ]
   },

@@ -35,7 +35,7 @@ $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(VIEWS_GDS)
 $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc $(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc &: \
         $(VIEWS_DB) $(VIEWS_DIR)/$(DESIGN_TOP)_ss.spef flow/views.tcl $(FLOW_COMMON)
 	@mkdir -p $(VIEWS_WORK)
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP)_ss.spef SDC=constraints/func.sdc \
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP)_ss.spef SDC=$(SDC) \
 	    $(call run_pnr,flow/views.tcl,$(VIEWS_WORK)/views.log)
 	grep '^views:' $(VIEWS_WORK)/views.log
 
@@ -44,7 +44,7 @@ $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIG
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef $(VIEWS_DIR)/reports/ports_%.rpt: \
         $(VIEWS_DB) flow/views_corner.tcl constraints/views.sdc $(FLOW_COMMON)
 	@mkdir -p $(VIEWS_WORK)
-	VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) SDC=constraints/views.sdc CELL_LIBS='$(VIEWS_LIBS_$*)' \
+	VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) SDC=constraints/views.sdc VIEWS_FUNC_SDC=$(SDC) CELL_LIBS='$(VIEWS_LIBS_$*)' \
 	    $(call run_pnr,flow/views_corner.tcl,$(VIEWS_WORK)/corner_$*.log)
 	grep '^views:' $(VIEWS_WORK)/corner_$*.log
 
@@ -54,7 +54,7 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef $(VIEWS_DIR)/
 $(VIEWS_WORK)/check_%.pass: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/reports/ports_%.rpt \
         scripts/check_views.tcl flow/settings.tcl
 	rm -f $@
-	VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK_DIR=$(VIEWS_WORK) CELL_LIBS='$(VIEWS_LIBS_$*)' \
+	VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK_DIR=$(VIEWS_WORK) VIEWS_CLK_PERIOD=$(CLK_PERIOD) VIEWS_CORE_BOUND=$(CORE_BOUND) CELL_LIBS='$(VIEWS_LIBS_$*)' \
 	    $(call run_pnr,scripts/check_views.tcl,$(VIEWS_WORK)/check_$*.log)
 	sed -n '/^Corner/,$$p' $(VIEWS_WORK)/check_$*.log
 	grep -q '^views: every check passes' $(VIEWS_WORK)/check_$*.log

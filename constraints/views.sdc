@@ -8,6 +8,6 @@
 # skipped while the functional constraints are read, and restored after.
 rename set_driving_cell views_set_driving_cell
 proc set_driving_cell {args} {}
-source constraints/func.sdc
+source $::env(VIEWS_FUNC_SDC)
 rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell

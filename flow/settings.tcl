@@ -97,11 +97,13 @@ set m8_m9_cut_pitch      0.114
 set macro_grid_halo      0.05
 
 # Static drop estimate: supply, limit per rail in percent, switching per
-# cycle and each memory's power at full access rate in mW (estimates)
+# cycle and each memory's power at full access rate in mW (estimates). The
+# layout runs at the 1.0 GHz grade's clock, so the memories' powers are the
+# 0.9 GHz figures scaled to 1.0 GHz, which bound the 0.9 GHz grade too.
 set ir_supply_mv         630
 set ir_drop_max          3.0
 set ir_activity          1.0
-set ir_macro_mw          {fakeram_256x128 5.0 fakeram7_256x32 2.0 fakeregfile_128x64 2.0}
+set ir_macro_mw          {fakeram_256x128 5.56 fakeram7_256x32 2.23 fakeregfile_128x64 2.23}
 
 # ---------------------------------------------------------------- routing
 # Signals may use M1 to M7. M1 holds the cell pins and rails, so routes start

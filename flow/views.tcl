@@ -57,6 +57,6 @@ read_spef $::env(VIEWS_SPEF)
 read_constraints
 write_sdc $views/${top}_func.sdc
 
-read_sdc -mode shift constraints/shift.sdc
+read_sdc -mode shift $::env(SHIFT_SDC)
 write_sdc -mode shift $views/${top}_shift.sdc
 puts "views: abstract, netlist and constraints of func and shift written"

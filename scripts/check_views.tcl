@@ -251,7 +251,7 @@ foreach clock {clk ring_clk} {
 # ---------------------------------------------------------------- clocks
 # The chip's tree clocks the block's pins, and the partner registers on the
 # other side of each port at the block's reference register
-foreach {clock period} {clk 1111 ring_clk 4000} {
+foreach {clock period} [list clk $::env(VIEWS_CLK_PERIOD) ring_clk 4000] {
     create_clock -name $clock -period $period [get_ports $clock]
     create_clock -name ${clock}_partner -period $period
     lassign [dict get $references $clock] early late
@@ -290,7 +290,7 @@ foreach {group patterns clock budget} $budgets {
 }
 
 # ---------------------------------------------------------------- resets
-set_max_delay 1100 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $::env(VIEWS_CORE_BOUND) -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 set_false_path -setup -from [get_ports ring_rst_n] -to [get_ports {ring_out[*]}]
 
