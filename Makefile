@@ -52,7 +52,7 @@ include tools/tools.mk
 
 # ---------------------------------------------------------------- targets
 # SIGNOFF_CONFIGS is set with the sign-off targets below
-.PHONY: all unit model synth floorplan place cts route final gds final-image picture eco ir ir-cases shares-cases clock-cases check check-cases flow-cases early equivalence own-checks signoff flow image congestion clean FORCE
+.PHONY: all unit model release synth floorplan place cts route final gds final-image picture eco ir ir-cases shares-cases clock-cases check check-cases flow-cases early equivalence own-checks signoff flow image congestion clean FORCE
 all: flow
 
 synth:     $(BUILD)/syn/$(DESIGN_TOP).v
@@ -294,28 +294,39 @@ unit:
 # database and then the whole sign-off of each speed grade, one after the
 # other: the specification's 0.9 GHz (divot_cxs.toml) and 1.0 GHz
 # (divot_cxs_1ghz.toml), on the one layout closed at 1.0 GHz. Run it alone:
-# the sign-off's proof of the netlist against the RTL alone needs about
-# 34 GB, so the core count is held to what fits 48 GB without swap.
+# at 8 cores a whole run filled 48 GB and 10 GB of swap (run record "1.0 GHz
+# speed grade"), so the core count is held to 4.
 SIGNOFF_CONFIGS := signoff/$(DESIGN_TOP).toml signoff/$(DESIGN_TOP)_1ghz.toml
 # The function checks (bench, coverage, mutants) do not depend on the clock,
 # and CI runs them with the specification's configuration
 SIGNOFF_CONFIG  := $(firstword $(SIGNOFF_CONFIGS))
 SIGNOFF_FLAGS  ?=
-SIGNOFF_CORES  ?= 8
+SIGNOFF_CORES  ?= 4
 
 own-checks: final check views
 	python3 scripts/scan_shift.py --netlist $(BUILD)/final/$(DESIGN_TOP).v
 	scripts/xcheck.sh --strict
 	@echo "own checks: utilization and floorplan, clock report, hold and SLVT shares, views, scan shift, four-state reset PASS"
 
+# The memory of the machine is sampled every 5 s while each whole run goes,
+# into build/signoff_NAME.mem, whose last line gives the peaks
 signoff: own-checks
 	@for config in $(SIGNOFF_CONFIGS); do \
 	    name=$$(basename $$config .toml); \
 	    echo "signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name"; \
-	    signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name > $(BUILD)/signoff_$$name.log 2>&1 \
-	        || { tail -60 $(BUILD)/signoff_$$name.log; exit 1; }; \
+	    signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name > $(BUILD)/signoff_$$name.log 2>&1 & \
+	    run=$$!; \
+	    scripts/memory_sample.sh $(BUILD)/signoff_$$name.mem $$run 5 > /dev/null & \
+	    sampler=$$!; \
+	    wait $$run || { tail -60 $(BUILD)/signoff_$$name.log; exit 1; }; \
+	    wait $$sampler || { echo "signoff: no memory samples of $$name"; exit 1; }; \
 	    tail -45 $(BUILD)/signoff_$$name.log; \
+	    tail -1 $(BUILD)/signoff_$$name.mem; \
 	done
+
+# The release: both whole runs under the release bars, where nothing may be open
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # ---------------------------------------------------------------- protocol models
 # The two message and pipeline models of the specification (outside CI)

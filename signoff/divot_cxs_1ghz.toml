@@ -5,7 +5,7 @@
 # The same layout as divot_cxs.toml, judged by the grade's limits (clk at
 # 1.0 ns, crossings and resets bound to 1.0 ns, memory powers at 1.0 GHz) and
 # the grade's constraints. Everything below the include is as in
-# divot_cxs.toml apart from the constraint files.
+# divot_cxs.toml apart from the constraint files and the workload's clock.
 include = "signoff/divot_cxs_1ghz.limits.toml"
 design  = "design.json"
 patience = 3
@@ -30,6 +30,12 @@ model = ["models/fakeram7_256x32.sv"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+
+# ---------------------------------------------------------------- power
+# The workload run's clock must be the grade's: the testbench takes the
+# period as a plusarg, 1.111 ns when none is given
+[power]
+workload = "test=workload +period_ns=1.0"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
