@@ -62,13 +62,15 @@ Clocks
 
 The block needs the two clocks of the following table. They have no phase
 relation, and the only crossing between them is inside the block. Both clocks
-run at 10 ns in scan shift.
+run at 10 ns in scan shift. One layout serves both speed grades: it is closed
+at 1.0 ns and signed off with the constraints of each grade (specification,
+section Speed grades).
 
 ============  =========  ========  ===================================================
 Clock         Frequency  Pin edge  Notes
 ============  =========  ========  ===================================================
-``clk``       0.9 GHz    north     shared with the queue engine, receive pipeline and
-                                   DMA interfaces
+``clk``       0.9 GHz,   north     shared with the queue engine, receive pipeline and
+              1.0 GHz              DMA interfaces; 1.0 GHz in the faster speed grade
 ``ring_clk``  250 MHz    south     shared by every node of the register ring
 ============  =========  ========  ===================================================
 
@@ -82,10 +84,10 @@ take the memories' internal latency as zero (est.).
 ==============  ======  ======================  =======================  =========
 Clock           Corner  Flops (ps)              Memory pins (ps, est.)   Skew (ps)
 ==============  ======  ======================  =======================  =========
-``clk``         SS      157.0 to 192.1          156.4 to 176.1           35.7
-``clk``         FF      96.2 to 116.7           91.8 to 104.3            24.9
-``ring_clk``    SS      65.8 to 66.2            --                       0.4
-``ring_clk``    FF      37.6 to 37.9            --                       0.2
+``clk``         SS      158.0 to 186.1          142.9 to 173.2           43.2
+``clk``         FF      95.4 to 113.3           82.8 to 102.6            30.5
+``ring_clk``    SS      65.6 to 66.4            --                       0.8
+``ring_clk``    FF      37.5 to 38.0            --                       0.5
 ==============  ======  ======================  =======================  =========
 
 The full clock report, with every flop group and memory clock pin, is
@@ -235,8 +237,19 @@ SPEF       the extracted parasitics of the routed block, one file per corner
 SDC        the constraints as signed, one per mode (``func``, ``shift``)
 =========  ==================================================================
 
+The views are written with the 1.0 GHz grade's constraints, against which
+the layout is closed. The LEF, the Liberty models, the netlist and the SPEF
+serve both grades alike, since a port's arcs do not depend on the period. The
+SDC view of mode ``func`` holds the 1.0 ns clock and the 1.0 ns bound on the
+reset and crossing paths, and bounds a chip at 0.9 GHz more tightly than it
+needs. The 0.9 GHz grade's own constraints are ``constraints/func.sdc`` and
+``shift.sdc``, which differ from the 1.0 GHz files only in the period and
+that bound; no resolved view of them is written. The port budgets are the
+same in both grades.
+
 ``make views`` also checks the LEF and the Liberty by reading them back into
-an empty die and timing the ports against the budgets above, at SS and FF.
+an empty die and timing the ports against the budgets above, at SS and FF,
+with ``clk`` at 1.0 ns.
 The Liberty's figures that involve the memories rest on their typical-only
 views and are estimates, as its header says.
 
@@ -248,8 +261,11 @@ The Liberty models need the following care at the chip level:
 * The timer leaves out exceptions that end at a port, so the model lacks the
   setup false path from ``ring_rst_n`` to ``ring_out``. The chip must set it
   again, for the reason given in the block's SDC.
-* Against sign-off's port slacks of the same build, timed with sign-off's
-  input drivers, the model's setup slack at the outputs was up to 44 ps
-  lower (pessimistic), and its hold slack at the intake inputs up to 7.2 ps
-  higher at SS and 4.2 ps at FF (optimistic). The chip should keep at least 10 ps of hold margin on the
-  ``s_desc_*`` inputs.
+* Against the block's own port slacks in the views check of the release 1.1
+  build, timed with sign-off's input drivers, the model's setup slack at the
+  egress outputs was up to 26.7 ps lower at SS (pessimistic), and its hold
+  slack at the intake inputs up to 10.5 ps higher at SS and 7.2 ps at FF
+  (optimistic). The chip should keep at least 11 ps of hold margin on the
+  ``s_desc_*`` inputs. (Against sign-off's own port slacks of the release
+  1.0 build the figures were 44 ps, and 7.2 ps at SS and 4.2 ps at FF; that
+  comparison was not repeated for release 1.1.)

@@ -238,6 +238,29 @@ analysis sets ``test_mode`` to 0 and so leaves the bypass paths untimed. Both
 reset pins must therefore be held inactive (high) during at-speed capture, and
 the tester must not pulse a reset between the launch and capture edges.
 
+Speed grades
+------------
+
+The block has two speed grades on one layout. The specification's grade runs
+``clk`` at 1.111 ns (0.9 GHz). The 1.0 GHz grade runs ``clk``, and capture,
+at 1.0 ns at the same corner (SS, 0.63 V, 100 C), and bounds the held
+crossing buses and the reset paths to its own core period of 1.0 ns. Shift
+stays at 10 ns and ``ring_clk`` at 4.0 ns in both. The port budgets are the
+same absolute figures in both grades, since the wire outside the block does
+not shrink with the period: at 1.0 ns the intake keeps 445 ps inside the
+block and the completion and egress ports 555 ps. Every other target is the
+same.
+
+The constraints of each grade are a file that sets the period and the bound
+over one body per mode: ``constraints/func.sdc`` and ``shift.sdc`` for
+0.9 GHz, ``func_1ghz.sdc`` and ``shift_1ghz.sdc`` for 1.0 GHz, both over
+``func_body.sdc`` and ``shift_body.sdc``. Synthesis and the layout are closed
+against the 1.0 GHz files, and sign-off judges the one layout with each
+grade's configuration (``signoff/divot_cxs.toml`` and
+``signoff/divot_cxs_1ghz.toml``). The memories' powers for the drop analysis
+of the 1.0 GHz grade are the 0.9 GHz estimates scaled by the clock (5.56,
+2.23 and 2.23 mW).
+
 Resets
 ======
 
