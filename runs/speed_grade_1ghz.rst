@@ -167,3 +167,25 @@ Wire length                             924,920 um
 The sign-off timer gives 18 ps more setup slack than the layout flow's own
 timer on the same database (section 3, +46.2 ps) on the same worst path;
 where the 18 ps come from was not traced.
+
+6 Figures for the record
+========================
+
+Sign-off's record check compares a run's main figures with
+``runs/signoff.csv`` (within 2%, a slack within 2% of the period), and a
+release run cannot write that file. The figures of the new layout were
+therefore written on the build of attempt 1 by runs of their own with
+``--record``:
+
+* ``divot_cxs_1ghz``: a whole run, ``signoff run signoff/divot_cxs_1ghz.toml
+  -j 4 --record``, which wrote every figure of the grade (section 7 gives
+  its memory).
+* ``divot_cxs``: ``--only size,placement,slack,power --record``, which
+  renewed the eight figures that the new layout moves: setup slack at
+  1.111 ns from +90.5 to +175.2 ps, hold slack from +9.1 to +7.9 ps, power
+  from 109.87 to 109.85 mW, cells after synthesis from 94,782 to 95,645 and
+  the standard-cell area from 15,767.1 to 15,866.6 um2, with the die and
+  core figures unchanged. The wire length of the row, 929,447 um, is still
+  release 1.0's; the new layout's 924,920 um lies 0.5% below it, within the
+  check's 2%, and the routing check that measures it was not run again for
+  the record.
