@@ -294,8 +294,10 @@ unit:
 # database and then the whole sign-off of each speed grade, one after the
 # other: the specification's 0.9 GHz (divot_cxs.toml) and 1.0 GHz
 # (divot_cxs_1ghz.toml), on the one layout closed at 1.0 GHz. Run it alone:
-# at 8 cores a whole run filled 48 GB and 10 GB of swap (run record "1.0 GHz
-# speed grade"), so the core count is held to 4.
+# at 8 cores a whole run filled 48 GB and 10 GB of swap, and at 4 cores it
+# still needed up to 17 GB of swap beside 48 GB, since the sign-off's own
+# process grows to about 39 GB beside its proofs (run record "Release 1.1").
+# The core count is held to 4, and the machine needs swap space (README).
 SIGNOFF_CONFIGS := signoff/$(DESIGN_TOP).toml signoff/$(DESIGN_TOP)_1ghz.toml
 # The function checks (bench, coverage, mutants) do not depend on the clock,
 # and CI runs them with the specification's configuration

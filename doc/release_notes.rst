@@ -10,6 +10,57 @@ DIVOT-CXS release notes
 .. sectnum::
    :suffix: .
 
+Release 1.1
+===========
+
+Release 1.1 is the block at commit 8130dc2: the RTL of release 1.0 (frozen
+at commit 31f40d1, six banks), laid out again on the same 2:1 die of 298.08
+x 149.04 um with the same pins, and closed at 1.0 ns so that one layout
+serves two speed grades: the specification's 0.9 GHz and a 1.0 GHz grade
+with ``clk`` and the crossing and reset bound at 1.0 ns at SS, 0.63 V,
+100 C, and every other target unchanged (specification, section Speed
+grades). It was built from a clean checkout with ``make release``, which ran
+the project's own checks and the whole sign-off of each grade under the
+release bars (run record "Release 1.1").
+
+=====================================  =====================  =====================
+Figure                                 0.9 GHz grade          1.0 GHz grade
+=====================================  =====================  =====================
+Verdict                                SIGNOFF PASS           SIGNOFF PASS
+Setup slack, func, SS                  +175.2 ps              +64.2 ps
+Hold slack, func, FF                   +7.9 ps                +7.9 ps
+Setup slack, shift, SS                 +268.2 ps              +168.2 ps
+Static IR drop (est.)                  1.57%                  1.74%
+Power at the workload (est.)           109.8 mW               121.5 mW
+=====================================  =====================  =====================
+
+What changed from release 1.0:
+
+* Synthesis and every layout stage read the 1.0 GHz grade's constraints,
+  and the layout was rebuilt with them; the RTL, the floorplan, the pins and
+  the stage scripts' methods are unchanged. The worst setup path at 1.0 ns runs
+  inside bank 5's slot scan and is set by its cells, not its wires (run
+  record "1.0 GHz speed grade").
+* The constraints are a file per grade over one body per mode
+  (``constraints/func.sdc``, ``func_1ghz.sdc``, ``shift.sdc``,
+  ``shift_1ghz.sdc``), and ``signoff/divot_cxs_1ghz.toml`` judges the grade
+  with its locked limits, its constraints and its workload clock.
+* The hand-off views are written and checked with the 1.0 GHz constraints;
+  the Liberty, LEF, netlist and SPEF serve both grades (integration notes,
+  section Hand-off views).
+* The drop estimate of the flow takes the memories' powers at 1.0 GHz (5.56,
+  2.23 and 2.23 mW).
+* ``make signoff`` runs both whole sign-offs at 4 cores and records the
+  machine's memory while each runs; ``make release`` runs them under the
+  release bars; ``make model`` is a target of the top-level Makefile.
+
+Open items of release 1.1: those of release 1.0 below, all still open, and
+the memory of the whole runs: a whole sign-off run does
+not fit 48 GB without swap at 4 cores: the 0.9 GHz run peaked at 48.3 GB of
+memory and 6.0 GB of swap and the 1.0 GHz run at 48.3 GB of memory and 17.2 GB of swap (65.4 GB together), so the machine
+needs swap space, about 66 GB of memory and swap together (README, section
+Status).
+
 Release 1.0
 ===========
 
@@ -38,8 +89,9 @@ Item                Content
 ==================  =========================================================
 RTL                 ``rtl/``, top ``divot_cxs``, ``BANKS`` = 6, frozen at
                     commit 31f40d1, with the memory models in ``models/``
-Constraints         ``constraints/func.sdc``, ``shift.sdc`` and
-                    ``environment.sdc``
+Constraints         ``constraints/func.sdc`` and ``shift.sdc`` (0.9 GHz),
+                    ``func_1ghz.sdc`` and ``shift_1ghz.sdc`` (1.0 GHz, from
+                    release 1.1), their bodies and ``environment.sdc``
 Layout              ``make final``: routed and ECO'd database, DEF, GDS,
                     netlist, SPEF, clock report and cell shares
 Hand-off views      ``make views``: GDS, abstract LEF, Liberty at SS, FF and

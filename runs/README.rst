@@ -29,6 +29,7 @@ Record                      Stage reached  WNS     TNS  Hold    Overflow  DRC  A
 ``die_outline.rst``         sign-off       +0.091  0    +0.009  0         0    15,767 um2, 63%
 ``release_1_0.rst``         sign-off       +0.091  0    +0.009  0         0    15,767 um2, 63%
 ``speed_grade_1ghz.rst``    sign-off       +0.064  0    +0.008  0         0    15,867 um2, 63%
+``release_1_1.rst``         sign-off       +0.064  0    +0.008  0         0    15,867 um2, 63%
 ==========================  =============  ======  ===  ======  ========  ===  ===============
 
 2 Conditions

@@ -189,3 +189,27 @@ therefore written on the build of attempt 1 by runs of their own with
   release 1.0's; the new layout's 924,920 um lies 0.5% below it, within the
   check's 2%, and the routing check that measures it was not run again for
   the record.
+
+7 Memory of a whole run
+=======================
+
+``scripts/memory_sample.sh`` sampled the machine's memory in use (total less
+available) and swap in use every 5 s while the whole runs went; 48.3 GB of
+memory and 40 GB of swap were present. It was seen to stop with an error on
+a process number that was not running.
+
+* At 8 cores, alone on the machine (the first whole run of section 5), the
+  run filled the memory (48.3 GB) and used 9.9 GB of swap, 57.4 GB in all.
+  The largest processes at that point were the sign-off's reading of the
+  design for its RTL proof (17.8 GB), two of its mutant proofs (11.8 and
+  12.0 GB at their peaks) and the sign-off's own process; in the last third
+  of the run its own process held 39 GB by itself, beside one timing session.
+* At 4 cores (the record run of section 6) the machine was not left to the
+  run: two early sign-offs, the protocol models, the 0.9 GHz record run and
+  CI ran beside parts of it, so its peaks (48.3 GB and 31.0 GB of swap) are
+  not the run's own. In the first 13 minutes, alone, it peaked at 42.7 GB
+  with the RTL proof's read and one mutant proof side by side, and between
+  its 28th and 43rd minutes, alone, at 43.5 GB of memory and 3.8 GB of swap.
+
+The clean measurement at 4 cores is that of release 1.1 (run record
+"Release 1.1").
