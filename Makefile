@@ -37,8 +37,14 @@ SET_RC       := $(PLATFORM_DIR)/setRC.tcl
 # grade's constraints then also meet on the same database
 SDC          := constraints/func_1ghz.sdc
 SHIFT_SDC    := constraints/shift_1ghz.sdc
-CLK_PERIOD   := 1000
-CORE_BOUND   := 1000
+# The views' check times the ports at the layout grade's period and bound,
+# read from its constraints so that they are written in one place only
+sdc_value     = $(shell sed -n 's/^set $(1) *\([0-9][0-9]*\) *$$/\1/p' $(SDC))
+CLK_PERIOD   := $(call sdc_value,clk_period)
+CORE_BOUND   := $(call sdc_value,core_bound)
+ifeq ($(and $(CLK_PERIOD),$(CORE_BOUND)),)
+$(error $(SDC) sets no clk_period or core_bound in ps)
+endif
 SDC_FILES    := constraints/func.sdc constraints/func_1ghz.sdc constraints/func_body.sdc \
                 constraints/shift.sdc constraints/shift_1ghz.sdc constraints/shift_body.sdc constraints/environment.sdc
 
