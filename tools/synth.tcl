@@ -21,10 +21,14 @@ set_dont_use $::env(DONT_USE)
 set_layout_estimate -figures [list leak_price $::env(LEAK_PRICE)]
 
 # ---------------------------------------------------------------- design
-# Parameters of the top, as NAME=VALUE, for trial builds such as BANKS=6
+# Parameters of the top, as NAME=VALUE, for trial builds such as BANKS=6,
+# and the design description's defines, such as a derivative's CXS_BANKS=8
 set parameters {}
 if {[info exists ::env(DESIGN_PARAMETERS)]} {
     foreach parameter $::env(DESIGN_PARAMETERS) { lappend parameters -parameter $parameter }
+}
+if {[info exists ::env(DESIGN_DEFINES)]} {
+    foreach define $::env(DESIGN_DEFINES) { lappend parameters -define $define }
 }
 read_rtl -top $top -unit_per_file {*}$parameters {*}$::env(RTL_FILES)
 set_register_policy keep
