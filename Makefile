@@ -3,11 +3,27 @@
 # =============================================================================
 
 SHELL       := /bin/bash
-DESIGN_JSON ?= design.json
-DESIGN_TOP  := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
-RTL_FILES   := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 THREADS     ?= 8
+
+# ---------------------------------------------------------------- design
+# The released block builds in build/. A derivative, named by DERIVATIVE,
+# takes its design description from designs/, its grade, layout settings and
+# sign-off configuration from flow/DERIVATIVE.mk, and builds in build/DERIVATIVE.
+DERIVATIVE  ?=
+ifeq ($(DERIVATIVE),)
+DESIGN_JSON := design.json
 BUILD       := build
+else
+DESIGN_JSON := designs/$(DERIVATIVE).json
+BUILD       := build/$(DERIVATIVE)
+include flow/$(DERIVATIVE).mk
+endif
+design_key   = $(shell python3 -c 'import json,sys; d = json.load(open(sys.argv[1])); print($(1))' $(DESIGN_JSON))
+DESIGN_TOP     := $(call design_key,d["top"])
+RTL_FILES      := $(call design_key," ".join(d["files"]))
+DESIGN_DEFINES := $(call design_key," ".join(k + "=" + str(d["defines"][k]) for k in (d.get("defines") or {})))
+FLOW_BUILD     := $(BUILD)
+LIMITS         ?= signoff/$(DESIGN_TOP).limits.toml
 
 # ---------------------------------------------------------------- platform
 FLOW_HOME    ?= /opt/orfs/flow
@@ -35,8 +51,8 @@ SET_RC       := $(PLATFORM_DIR)/setRC.tcl
 
 # The layout is closed at the 1.0 GHz grade's period, which the 0.9 GHz
 # grade's constraints then also meet on the same database
-SDC          := constraints/func_1ghz.sdc
-SHIFT_SDC    := constraints/shift_1ghz.sdc
+SDC          ?= constraints/func_1ghz.sdc
+SHIFT_SDC    ?= constraints/shift_1ghz.sdc
 # The views' check times the ports at the layout grade's period and bound,
 # read from its constraints so that they are written in one place only
 sdc_value     = $(shell sed -n 's/^set $(1) *\([0-9][0-9]*\) *$$/\1/p' $(SDC))
@@ -51,7 +67,7 @@ SDC_FILES    := constraints/func.sdc constraints/func_1ghz.sdc constraints/func_
 SYN_DIR      := $(BUILD)/syn
 NETLIST      := $(SYN_DIR)/$(DESIGN_TOP).v
 
-export DESIGN_TOP RTL_FILES THREADS PLATFORM_DIR CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS SET_RC
+export DESIGN_TOP RTL_FILES DESIGN_DEFINES FLOW_BUILD FLOW_SETTINGS LIMITS THREADS PLATFORM_DIR CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS SET_RC
 export SDC SHIFT_SDC SYN_DIR NETLIST
 
 include tools/tools.mk
@@ -89,7 +105,7 @@ define stamp
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 endef
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES) tools/tools.mk $(PNR_HOOKS)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS) $(SDC_FILES) tools/tools.mk $(PNR_HOOKS)
 
 # ---------------------------------------------------------------- synthesis
 $(BUILD)/syn/inputs.sha256: FORCE
@@ -129,7 +145,7 @@ $(BUILD)/fp/4_scan.odb: $(BUILD)/fp/4_scan.sha256
 
 # ---------------------------------------------------------------- placement and stitching
 $(BUILD)/place/5_place.sha256: FORCE | $(BUILD)/fp/4_scan.odb
-	$(call stamp,$(BUILD)/fp/4_scan.odb flow/place.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/fp/4_scan.odb flow/place.tcl flow/bank_guides.tcl $(FLOW_COMMON))
 $(BUILD)/place/5_place.odb: $(BUILD)/place/5_place.sha256
 	$(call run_pnr,flow/place.tcl,$(BUILD)/place/5_place.log)
 	grep -E '^(wns|tns|worst slack)' $(BUILD)/place/5_place.log
@@ -239,7 +255,7 @@ $(BUILD)/route/9_eco.odb: $(BUILD)/route/9_eco.sha256
 
 # ---------------------------------------------------------------- checks
 $(BUILD)/place/check.sha256: FORCE | $(BUILD)/place/6_stitch.odb
-	$(call stamp,$(BUILD)/place/6_stitch.odb scripts/check_floorplan.tcl flow/settings.tcl signoff/$(DESIGN_TOP).limits.toml)
+	$(call stamp,$(BUILD)/place/6_stitch.odb scripts/check_floorplan.tcl flow/settings.tcl $(FLOW_SETTINGS) $(LIMITS))
 $(BUILD)/place/check.pass: $(BUILD)/place/check.sha256
 	rm -f $@
 	CHECK_DB=$(BUILD)/place/6_stitch.odb $(call run_pnr,scripts/check_floorplan.tcl,$(BUILD)/place/check.log)
@@ -304,7 +320,7 @@ unit:
 # still needed up to 17 GB of swap beside 48 GB, since the sign-off's own
 # process grows to about 39 GB beside its proofs (run record "Release 1.1").
 # The core count is held to 4, and the machine needs swap space (README).
-SIGNOFF_CONFIGS := signoff/$(DESIGN_TOP).toml signoff/$(DESIGN_TOP)_1ghz.toml
+SIGNOFF_CONFIGS ?= signoff/$(DESIGN_TOP).toml signoff/$(DESIGN_TOP)_1ghz.toml
 # The function checks (bench, coverage, mutants) do not depend on the clock,
 # and CI runs them with the specification's configuration
 SIGNOFF_CONFIG  := $(firstword $(SIGNOFF_CONFIGS))

@@ -120,6 +120,12 @@ set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_7
 # ---------------------------------------------------------------- placement
 set place_density       0.62
 
+# Placement regions that keep each bank's logic at the pin edge of its own
+# memories. Each bank's region reaches guide_north_height into the strip north
+# of its memories.
+set bank_guides         0
+set guide_north_height  34.0
+
 # Flops without a scan twin, scan flops and clock gates come only from the
 # netlist, and the smallest drive strengths crowd the pins
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
@@ -165,3 +171,9 @@ set scan_swap           {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # First stage of every two-flop synchronizer, by instance name
 set sync_first_stage    {*.meta*}
+
+# ---------------------------------------------------------------- derivative
+# A derivative's own settings follow and override those above
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}

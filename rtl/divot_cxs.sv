@@ -2,10 +2,17 @@
 // divot_cxs.sv : DIVOT-CXS collective-aware transmit scheduler
 // =============================================================================
 
+// The bank count is 6 in the released block. A derivative selects its own by
+// defining CXS_BANKS in its design description (specification, section
+// Eight-bank derivative); the testbench overrides no parameter.
+`ifndef CXS_BANKS
+`define CXS_BANKS 6
+`endif
+
 module divot_cxs
   import cxs_pkg::*;
 #(
-  parameter int          BANKS   = 6,
+  parameter int          BANKS   = `CXS_BANKS,
   parameter logic [3:0]  NODE_ID = 4'd0
 ) (
   input  logic          clk,

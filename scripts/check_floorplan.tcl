@@ -206,7 +206,7 @@ result pins $faults "$count pins on their edges"
 
 # ---------------------------------------------------------------- routing layers
 # Signals up to the limits' top layer, supply straps on the top supply layer
-set limits [open signoff/$::env(DESIGN_TOP).limits.toml]
+set limits [open $::env(LIMITS)]
 set text [read $limits]
 close $limits
 regexp {top_layer\s*=\s*"(\w+)"} $text -> top_layer
