@@ -74,7 +74,7 @@ include tools/tools.mk
 
 # ---------------------------------------------------------------- targets
 # SIGNOFF_CONFIGS is set with the sign-off targets below
-.PHONY: all unit model release synth floorplan place cts route final gds final-image picture eco ir ir-cases shares-cases clock-cases check check-cases flow-cases early equivalence own-checks signoff flow image congestion clean FORCE
+.PHONY: all unit model release metrics synth floorplan place cts route final gds final-image picture eco ir ir-cases shares-cases clock-cases check check-cases flow-cases early equivalence own-checks signoff flow image congestion clean FORCE
 all: flow
 
 synth:     $(BUILD)/syn/$(DESIGN_TOP).v
@@ -94,6 +94,7 @@ equivalence: $(BUILD)/equivalence/pass
 flow:      place check
 image:     $(BUILD)/place/layout.png
 congestion: $(BUILD)/place/congestion.log
+metrics:   $(BUILD)/place/metrics.log
 
 # ---------------------------------------------------------------- content stamps
 # A stage runs again only when the content of its inputs changes. Each stamp
@@ -362,6 +363,13 @@ $(BUILD)/place/congestion.log: $(BUILD)/place/6_stitch.odb flow/congestion.tcl
 	$(call run_pnr,flow/congestion.tcl,$@.new)
 	mv $@.new $@
 	$(call show_congestion,$@)
+
+# Distance from each bank's logic to its memories' pins, and power, on the
+# placed design: the figures by which bank guides are judged
+$(BUILD)/place/metrics.log: $(BUILD)/place/6_stitch.odb scripts/guide_metrics.tcl
+	METRICS_DB=$(BUILD)/place/6_stitch.odb $(call run_pnr,scripts/guide_metrics.tcl,$@.new)
+	mv $@.new $@
+	grep -E '^metrics:|^Total' $@
 
 $(BUILD)/place/layout.png: $(BUILD)/place/6_stitch.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/place/6_stitch.def IMAGE_PNG=$@ \

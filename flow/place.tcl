@@ -14,7 +14,18 @@ check_supplies
 buffer_ports -inputs -outputs
 
 # ---------------------------------------------------------------- global placement
-global_placement -timing_driven -density $place_density
+# Bank guides hold each bank's logic in its region for a first placement by
+# wire length alone. They are taken off before the timing-driven pass, whose
+# repair buffers belong to no region and would be kept out of every one.
+if {$bank_guides} {
+    source flow/bank_guides.tcl
+    bank_guides
+    global_placement -density $place_density
+    remove_guides
+    global_placement -timing_driven -incremental -density $place_density
+} else {
+    global_placement -timing_driven -density $place_density
+}
 
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
