@@ -4,9 +4,13 @@
 # =============================================================================
 """Write the event and chunk files that the testbench reads with $readmemh.
 
-Usage: python3 model/gen_cases.py [OUTPUT_DIR]   (default tests/cases)
+Usage: python3 model/gen_cases.py [OUTPUT_DIR [DESIGN_JSON]]   (default tests/cases)
+
+The bank count is the design description's CXS_BANKS define, else the
+default of the top level.
 """
 
+import json
 import os
 import random
 import re
@@ -30,6 +34,9 @@ PARAM_LSB = 336
 EVENT_DIGITS = 88
 
 NONE = 0xFFFF
+
+# Chunks that the testbench's table holds (its MAX_CHUNKS)
+CHUNK_TABLE = 1 << 14
 
 EV_END = 0
 EV_BEAT = 1
@@ -91,18 +98,30 @@ FULL_KEEP = 0xFFFF
 INTAKE_BEATS = 3
 
 
-def design_banks():
-    """Default bank count of the top level, which the testbench builds."""
-    top = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
-                       "rtl", "divot_cxs.sv")
+def design_banks(design=None):
+    """Bank count of the design that the testbench builds.
+
+    The released block takes the default of the top level's CXS_BANKS
+    define; a derivative's design description sets it under "defines".
+    """
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    if design:
+        with open(design) as handle:
+            defines = json.load(handle).get("defines") or {}
+        if "CXS_BANKS" in defines:
+            return int(defines["CXS_BANKS"])
+    top = os.path.join(root, "rtl", "divot_cxs.sv")
     with open(top) as handle:
-        match = re.search(r"parameter\s+int\s+BANKS\s*=\s*(\d+)", handle.read())
+        match = re.search(r"`define\s+CXS_BANKS\s+(\d+)", handle.read())
     if not match:
-        raise SystemExit(f"no BANKS parameter in {top}")
+        raise SystemExit(f"no default CXS_BANKS define in {top}")
     return int(match.group(1))
 
 
 BANKS = design_banks()
+
+# Bank count of the released block, whose case files stay as they were released
+RELEASED_BANKS = BANKS
 
 
 class Case:
@@ -148,7 +167,7 @@ class Case:
             flags |= FLAG_GROUP | group << GROUP_LSB
         ident = self.next_chunk
         self.next_chunk += 1
-        assert ident < 1 << 14, "chunk table overflow"
+        assert ident < CHUNK_TABLE, "chunk table overflow"
         if prio is None:
             prio = self.rng.randrange(4)
         if last is None:
@@ -731,8 +750,11 @@ def run_capacity():
     case.drain()
 
     # a stack of every slot and generation in every bank, each woken only
-    # after the whole fill has entered the banks
+    # after the whole fill has entered the banks: twice, or as often as the
+    # testbench's chunk table still holds a whole fill (once at eight banks)
     for _ in range(2):
+        if case.next_chunk + BANKS * ref.ENTRIES > CHUNK_TABLE:
+            break
         case.post([case.arm(slot, gens[slot] ^ 1, 8, 8) for slot in range(256)])
         gens = [gen ^ 1 for gen in gens]
         last = every_slot(case, gens)
@@ -1455,10 +1477,21 @@ def run_random(name, seed, lane, percent, desc_gap, comp_gap):
             # a pair can put it behind the word that finishes the use
             if rng.random() < 0.2:
                 parts.insert(0, 0)
-            index = case.comp(rng.randrange(2), slot, gen, coll, parts[0],
+            first_port = rng.randrange(2)
+            index = case.comp(first_port, slot, gen, coll, parts[0],
                               after=arm_beat, delay=16)
             for position, part in enumerate(parts[1:]):
-                index = case.comp(rng.randrange(2), slot, gen, coll, part,
+                port = rng.randrange(2)
+                # The completion queues keep order only within a port, so
+                # words taken at the ports in different cycles can still reach
+                # the scoreboard in either order, or meet as a pair that is
+                # added port 0 first. The last word therefore goes on the port
+                # of the empty word. The files of the released bank count are
+                # kept as generated before, with this race left open.
+                if (parts[0] == 0 and position == len(parts) - 2
+                        and BANKS != RELEASED_BANKS):
+                    port = first_port
+                index = case.comp(port, slot, gen, coll, part,
                                   sync=1 if position == 0 and parts[0] == 0 else 0,
                                   delay=rng.choice((0, 0, 0, 1, 3)))
             slot_free_after[slot] = index
@@ -1473,8 +1506,12 @@ def run_random(name, seed, lane, percent, desc_gap, comp_gap):
 
 
 def main():
+    global BANKS
     directory = sys.argv[1] if len(sys.argv) > 1 else os.path.join(
         os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+    if len(sys.argv) > 2:
+        BANKS = design_banks(sys.argv[2])
+    print(f"{BANKS} banks")
     os.makedirs(directory, exist_ok=True)
     cases = [run_workload(), run_latency(), run_reuse(), run_capacity(),
              run_collide(), run_backpressure(), run_reset(), run_ring(),

@@ -24,12 +24,14 @@ done
 name=rtl
 [ -z "$case_file" ] || name=$(basename "$case_file" .sv)
 [ ${#plusargs[@]} -eq 0 ] || name=$name.strict
-out=build/dft/xcheck/$name
+design=${DESIGN_JSON:-design.json}
+out=${FLOW_BUILD:-build}/dft/xcheck/$name
 mkdir -p "$out"
 
 # ---------------------------------------------------------------- file list
-# A case named xcheck_FILE.sv stands in for rtl/FILE.sv.
-python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' design.json \
+# A case named xcheck_FILE.sv stands in for rtl/FILE.sv. The design
+# description's defines, such as a derivative's bank count, come first.
+python3 -c 'import json,sys; d = json.load(open(sys.argv[1])); print("\n".join([f"+define+{k}={v}" for k, v in (d.get("defines") or {}).items()] + d["files"]))' "$design" \
   > "$out/rtl.f"
 if [ -n "$case_file" ]; then
   [ -f "$case_file" ] || { echo "xcheck: no case $case_file"; exit 1; }
