@@ -15,7 +15,11 @@ set die_area_max        57685.0
 set channel_width       35.0
 
 # ---------------------------------------------------------------- placement
-set bank_guides         1
+# Bank guides shorten the memory nets by half, but the wires between banks,
+# the crossbar and the register read mux grow, and setup missed by 160 ps at
+# global route where the unguided placement closed (run record "Eight-bank
+# derivative", section Floorplan). The derivative is placed without them.
+set bank_guides         0
 
 # ---------------------------------------------------------------- power grid
 # Memory power at full access rate at 0.9 GHz (estimates)

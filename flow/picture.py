@@ -20,6 +20,8 @@ UNITS = [
     ("bank 3",     0x17BECF),
     ("bank 4",     0xB5A800),
     ("bank 5",     0xE377C2),
+    ("bank 6",     0x98DF8A),
+    ("bank 7",     0xC5B0D5),
     ("crossbar",   0x8C564B),
     ("egress",     0x3B3EAC),
     ("ring node",  0x00A087),

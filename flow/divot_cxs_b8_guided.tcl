@@ -1,6 +1,6 @@
 # =============================================================================
-# divot_cxs_b8_unguided.tcl : the derivative placed without bank guides
+# divot_cxs_b8_guided.tcl : the derivative placed with bank guides
 # =============================================================================
 
 source flow/divot_cxs_b8.tcl
-set bank_guides         0
+set bank_guides         1
