@@ -74,7 +74,7 @@ include tools/tools.mk
 
 # ---------------------------------------------------------------- targets
 # SIGNOFF_CONFIGS is set with the sign-off targets below
-.PHONY: all unit model release metrics synth floorplan place cts route final gds final-image picture eco ir ir-cases shares-cases clock-cases check check-cases flow-cases early equivalence own-checks signoff flow image congestion clean FORCE
+.PHONY: all unit model release derivative metrics synth floorplan place cts route final gds final-image picture eco ir ir-cases shares-cases clock-cases check check-cases flow-cases early equivalence own-checks signoff flow image congestion clean FORCE
 all: flow
 
 synth:     $(BUILD)/syn/$(DESIGN_TOP).v
@@ -352,6 +352,14 @@ signoff: own-checks
 # The release: both whole runs under the release bars, where nothing may be open
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+# ---------------------------------------------------------------- derivative
+# The eight-bank derivative from a clean checkout to GDS, ECO included, in
+# build/divot_cxs_b8, then its own checks and its whole sign-off at 0.9 GHz
+# with the machine's memory sampled. SIGNOFF_FLAGS=--record or --release
+# pass on to the sign-off run.
+derivative:
+	$(MAKE) --no-print-directory signoff DERIVATIVE=divot_cxs_b8
 
 # ---------------------------------------------------------------- protocol models
 # The two message and pipeline models of the specification (outside CI)

@@ -8,14 +8,14 @@ include Makefile
 # The sign-off command's function checks and the unit testbenches run beside
 # the layout steps, which keep to one make branch because their stamps are
 # shared.
-CI_STEPS := ci-function ci-layout ci-unit
+CI_STEPS := ci-function ci-layout ci-unit ci-derivative
 
 .PHONY: ci $(CI_STEPS) ci-scan
 
 ci:
 	@rm -f $(BUILD)/ci/*.pass
 	@mkdir -p $(BUILD)/ci
-	$(MAKE) -f ci.mk -j3 --no-print-directory $(CI_STEPS)
+	$(MAKE) -f ci.mk -j4 --no-print-directory $(CI_STEPS)
 	@passed=$$(ls $(BUILD)/ci/*.pass | wc -l); \
 	 echo "$$passed passed, 0 failed"
 
@@ -47,6 +47,14 @@ ci-layout:
 	@touch $(BUILD)/ci/equivalence.pass
 	$(MAKE) -f ci.mk --no-print-directory ci-scan
 	@touch $(BUILD)/ci/scan.pass
+
+# ---------------------------------------------------------------- eight-bank derivative
+# Through global placement with its floorplan check, then its early sign-off,
+# in build/divot_cxs_b8
+ci-derivative:
+	@mkdir -p $(BUILD)/ci
+	$(MAKE) --no-print-directory flow early DERIVATIVE=divot_cxs_b8
+	@touch $(BUILD)/ci/derivative.pass
 
 # ---------------------------------------------------------------- scan and reset state
 ci-scan:

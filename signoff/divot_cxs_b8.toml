@@ -1,5 +1,5 @@
 # =============================================================================
-# divot_cxs.toml : sign-off configuration of the flat block
+# divot_cxs_b8.toml : sign-off configuration of the eight-bank derivative
 # =============================================================================
 
 include = "signoff/divot_cxs_b8.limits.toml"
@@ -80,26 +80,30 @@ from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "a synchronizer's output asserts with the pin, so that ready and valid ports drop at once; every register behind it is cleared synchronously on the following edges while the reset is held, and release reaches them only through the two-flop synchronizer"
 
-# ---------------------------------------------------------------- outline, fixed at RTL freeze
-# 13,040.9 um2 of cells and 11,095.4 um2 of macros at 56% and 2:1, as the
-# specification derives it.
+# ---------------------------------------------------------------- outline
+# 16,848.9 um2 of cells at the derivative's first synthesis and 14,606.6 um2
+# of macros at 56% and 2:1, with the released block's margins, as the
+# specification derives it (section Eight-bank derivative)
 [[goal]]
 figure = "core_width_um"
-min    = 293.60
-max    = 293.70
+min    = 335.18
+max    = 335.28
 
 [[goal]]
 figure = "core_height_um"
-min    = 146.83
-max    = 146.93
+min    = 167.62
+max    = 167.72
 
-# The die around it, 2:1 with margins on whole rows and site grids
 [[goal]]
 figure = "die_width_um"
-min    = 298.03
-max    = 298.13
+min    = 339.61
+max    = 339.71
 
 [[goal]]
 figure = "die_height_um"
-min    = 148.99
-max    = 149.09
+min    = 169.78
+max    = 169.88
+
+[[goal]]
+figure = "die_area_um2"
+max    = 57685.0
