@@ -14,7 +14,7 @@ divot_cxs,power_mw,109.847
 divot_cxs,setup_slack_ns,0.175212
 divot_cxs,synth_cells,95645
 divot_cxs,timed_endpoints,75562
-divot_cxs,wire_length_um,929447
+divot_cxs,wire_length_um,924924
 divot_cxs_1ghz,bench_releases_per_cycle,2
 divot_cxs_1ghz,bench_wakeup_cycles,8
 divot_cxs_1ghz,cell_area_um2,15866.6
