@@ -46,6 +46,26 @@ check_antennas -report_file $build/route/reports/antenna.rpt
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $build/route/reports/drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+# The router goes on from its own wires when it is called again, which clears
+# knots over the memories that its rounds leave
+proc route_violations {path} {
+    set file [open $path]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+for {set pass 1} {$pass <= $route_extra_passes} {incr pass} {
+    set violations [route_violations $build/route/reports/drc.rpt]
+    if {!$violations} break
+    puts "route: $violations violations, further pass $pass"
+    detailed_route -output_drc $build/route/reports/drc.rpt \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+}
+set violations [route_violations $build/route/reports/drc.rpt]
+if {$violations} {
+    error "route: $violations violations left after $route_extra_passes further passes"
+}
 check_antennas -report_file $build/route/reports/antenna_routed.rpt
 
 # ---------------------------------------------------------------- fill

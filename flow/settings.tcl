@@ -115,6 +115,9 @@ set clock_layers        M5-M7
 # ---------------------------------------------------------------- routing stage
 # Setup miss (ps) at global route beyond which detailed routing is not started
 set route_setup_stop    30
+
+# Further detailed routing passes while violations remain
+set route_extra_passes  3
 set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ---------------------------------------------------------------- placement
