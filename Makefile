@@ -74,7 +74,7 @@ include tools/tools.mk
 
 # ---------------------------------------------------------------- targets
 # SIGNOFF_CONFIGS is set with the sign-off targets below
-.PHONY: all unit model release derivative metrics synth floorplan place cts route final gds final-image picture eco ir ir-cases shares-cases clock-cases check check-cases flow-cases early equivalence own-checks signoff flow image congestion clean FORCE
+.PHONY: all unit model release derivative signoff-runs scan-shift-final xcheck-rtl metrics synth floorplan place cts route final gds final-image picture eco ir ir-cases shares-cases clock-cases check check-cases flow-cases early equivalence own-checks signoff flow image congestion clean FORCE
 all: flow
 
 synth:     $(BUILD)/syn/$(DESIGN_TOP).v
@@ -245,7 +245,7 @@ shares-cases: $(BUILD)/final/$(DESIGN_TOP).def
 
 # The picture of the README, drawn from the final DEF and the cell sizes
 $(BUILD)/final/picture.png: $(BUILD)/final/$(DESIGN_TOP).def flow/picture.py
-	PICTURE_DEF=$< PICTURE_PNG=$@ $(PYTHON_EXE) flow/picture.py > $(BUILD)/final/picture.log 2>&1 || { tail -20 $(BUILD)/final/picture.log; exit 1; }
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_NAME=$(or $(DERIVATIVE),$(DESIGN_TOP)) $(PYTHON_EXE) flow/picture.py > $(BUILD)/final/picture.log 2>&1 || { tail -20 $(BUILD)/final/picture.log; exit 1; }
 
 # Last repair on the routed design at the sign-off corners
 $(BUILD)/route/9_eco.sha256: FORCE | $(BUILD)/route/8_route.odb
@@ -328,14 +328,21 @@ SIGNOFF_CONFIG  := $(firstword $(SIGNOFF_CONFIGS))
 SIGNOFF_FLAGS  ?=
 SIGNOFF_CORES  ?= 4
 
-own-checks: final check views
-	python3 scripts/scan_shift.py --netlist $(BUILD)/final/$(DESIGN_TOP).v
-	scripts/xcheck.sh --strict
+own-checks: final check views scan-shift-final xcheck-rtl
 	@echo "own checks: utilization and floorplan, clock report, hold and SLVT shares, views, scan shift, four-state reset PASS"
+
+scan-shift-final: final
+	python3 scripts/scan_shift.py --netlist $(BUILD)/final/$(DESIGN_TOP).v
+
+xcheck-rtl:
+	scripts/xcheck.sh --strict
 
 # The memory of the machine is sampled every 5 s while each whole run goes,
 # into build/signoff_NAME.mem, whose last line gives the peaks
 signoff: own-checks
+	$(MAKE) --no-print-directory signoff-runs
+
+signoff-runs:
 	@for config in $(SIGNOFF_CONFIGS); do \
 	    name=$$(basename $$config .toml); \
 	    echo "signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name"; \
@@ -358,8 +365,13 @@ release:
 # build/divot_cxs_b8, then its own checks and its whole sign-off at 0.9 GHz
 # with the machine's memory sampled. SIGNOFF_FLAGS=--record or --release
 # pass on to the sign-off run.
+# Every own check runs, and a failing one is reported at the end and fails the
+# target, but does not hold back the sign-off run.
 derivative:
-	$(MAKE) --no-print-directory signoff DERIVATIVE=divot_cxs_b8
+	@status=0; \
+	$(MAKE) --no-print-directory -k own-checks DERIVATIVE=divot_cxs_b8 || status=$$?; \
+	$(MAKE) --no-print-directory signoff-runs DERIVATIVE=divot_cxs_b8 || exit 1; \
+	if [ $$status -ne 0 ]; then echo "derivative: an own check FAILED, see above; the sign-off ran"; exit $$status; fi
 
 # ---------------------------------------------------------------- protocol models
 # The two message and pipeline models of the specification (outside CI)

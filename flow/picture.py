@@ -256,6 +256,7 @@ def main():
         lefs += os.environ[variable].split()
     sizes, blocks = read_masters(lefs)
     design, die, components, nets = read_def(os.environ["PICTURE_DEF"])
+    design = os.environ.get("PICTURE_NAME") or design
     if die is None or not components:
         raise SystemExit("picture: no die area or no components in the DEF")
 
