@@ -342,6 +342,200 @@ specification and the interface document.
        lists' 21,200. RTL freeze, section Freeze: 18,145 flip-flops and
        13,040.9 um2 at 6 banks, from which the outline is derived.
 
+Eight-bank derivative
+=====================
+
+The derivative's selection of its bank count, its floorplan and its pin plan
+were read against the specification (section Eight-bank derivative) by a
+reader with no part in them, who worked the concrete cases in the following
+table from the guided placement's files and the floorplan log. Rows that rest
+on the guided placement say so, since the derivative is placed without guides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 30 8 27 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-30 Hold buffers at the memory pins of a pair channel
+     - Each 35 um channel faces 360 memory inputs, 138 on each descriptor
+       memory and 42 on each wait-list memory, 8 of them tied low. At FF a
+       BUFx2 gives about 12 ps and a BUFx4 about 16 ps at 1 to 2 fF, so 50 ps
+       of hold takes three to five buffers, at most 1,760 in a channel (128 um2
+       of BUFx2 or 180 um2 of BUFx4). After the clock tree the inputs of tiles
+       0 to 3 carry 1,005, 597, 613 and 417 buffers (83, 51, 53 and 36 um2). A
+       descriptor input has one to five, 8 wait-list inputs have six, and every
+       such buffer stands within 5.7 um of its pin. With the scan and upstream
+       hold cells the channel of tile 0 holds 1,662 hold cells (136 um2). Its
+       rows give 4,136 um2, logic and taps take 2,392 um2, and the hold cells
+       use 7.8% of the 1,744 um2 left (10.3% at the bound). The channel is
+       61.1% full, 62.2% at the bound. Bins of 10 x 10 um at the pins of banks
+       2 and 5 reach 81 to 84%, and 12 of the 420 bins of the core are above
+       75%.
+     - none
+     - None needed. The 35 um channel holds the worst case with about 1,560 um2
+       to spare. The write-data pin strips are the densest part of each
+       channel, and detailed routing should be checked there first.
+     - Post-CTS DEF of the guided placement and its hold cell list, with the
+       hold chain traced back from every memory input and the area counted by
+       region. Corner report after the clock tree of the same run: hold WNS at
+       FF +10.0 ps. Hold cells are 2.5% of the standard-cell area (506 of
+       20,290 um2).
+   * - DR-31 Area of a pair tile at eight banks
+     - A tile of 68.432 x 167.67 um (11,474 um2) less its four memories
+       (3,511 um2) and their halos leaves 7,540 um2 of rows. Banks 0 and 1 need
+       4,155 um2 (2,075.5 and 2,079.8 um2 in the guides), and with 154 um2 of
+       hold cells and 48 um2 of taps the tile is 57.8% full. As placed, tiles 0
+       to 3 are 57.3, 57.9, 55.0 and 57.8% full, their channels 57 to 61% and
+       their north strips 53 to 59%, against 51.9% for the whole core.
+     - none
+     - None needed.
+     - Guide lines of the guided placement log. Post-CTS DEF of the guided
+       placement, cell area by region.
+   * - DR-32 Wakeup broadcast to eight banks
+     - The scoreboard's wakeup registers stand at x = 19 to 26 um and bank 7's
+       at x = 302 to 317 um, 378 um along the placed path through seven
+       inverters. A repeated M6 wire of 300 um with an LVT BUFx4f every 75 to
+       100 um takes 184 to 199 ps at SS, so with clock-to-output (69 to 82 ps)
+       and setup (26 ps) the broadcast needs about 300 ps. The placed chain of
+       INVx1 to INVx3, estimated with the platform's mean wire RC and a 5%
+       derate, reaches bank 7 at 651 ps with setup and bank 0 at 313 ps,
+       against the 1,078 ps left after the setup uncertainty.
+     - none
+     - None needed. The cycle budget of the specification still gives 250 um
+       for the broadcast, which is about 300 um at eight banks.
+     - Path estimate from the guided post-CTS DEF and the SS libraries. Corner
+       report after the clock tree of the guided placement, whose worst setup
+       slack at SS (+37.4 ps) lies on another path.
+   * - DR-33 Arbiter away from the middle of the bank field
+     - At eight banks the middle of the bank field (x = 165.48 um) is the back
+       of the descriptor memories of banks 3 and 4, which abut there, so no
+       channel lies at the middle. The guides put the crossbar's pointer
+       registers, and the AND-OR gates whose loads are egress registers only,
+       in the east region. After the timing-driven pass the pointers stand at
+       x = 258 to 263 um and the AND-OR gates of every bank at a median x of
+       256 to 271 um, in the channel of banks 6 and 7. Bank 0's release queue
+       head reaches the arbiter and returns to bank 0's free count over 471 um
+       and 33 cells, and bank 3's head reaches a lane register over 414 um.
+       Estimated with the platform's mean wire RC and a 5% derate, these take
+       1,044 and 1,087 ps with setup against 1,078 ps. The same estimate gives
+       1,087 ps at bank 0's address pin ``addr_in[7]``, which the corner report
+       after the clock tree gives +37.4 ps, the worst slack of the design.
+       Placement saw -110.9 ps at bank 0's free count before repair. Eight
+       release buses run east to the AND-OR gates, 739 nets at x = 233.9 um,
+       where the specification has two lane buses. Neither this stage nor the
+       broadcast may gain a register.
+     - serious in the guided placement
+     - The derivative is placed without guides (run record "Eight-bank
+       derivative", section Floorplan). There the crossbar's pointer registers
+       stand at x = 183.4 to 192.6 um, in the channel of banks 4 and 5, 18 to
+       27 um east of the middle of the field, and the egress lanes at a median
+       x of 264 and 304 um. The crossbar's paths are judged by the sign-off
+       timing of the routed design, not by a region.
+     - Positions, nets crossing vertical cuts and path estimates from the
+       guided post-CTS DEF and the SS libraries. Placement without guides:
+       register positions from its placed DEF. Sign-off slack of the routed
+       design (run record "Eight-bank derivative", section Sign-off).
+   * - DR-34 Pin plan of the derivative
+     - The ports keep the released block's edges. ``clk`` and ``rst_n`` stand
+       at x = 170.27 and 169.26 um, at the middle of the north edge. The 291
+       ``s_desc_*`` pins span x = 29.10 to 301.88 um over the bank field (28.62
+       to 302.35 um) at a pitch of 0.96 and 0.89 um on M5, about 2 um clear of
+       the clock. The 68 completion pins lie at y = 74.75 to 88.48 um between
+       the register files (74.64 and 88.56 um), 4.95 pins a um on M4 and at
+       least 0.192 um (four tracks) apart, as in the released block. The 262
+       ``m_cmd*`` pins take the east edge from 1.40 to 168.44 um (1.58 a um).
+       The 54 south pins lie at x = 2.41 to 27.37 um on M5, 2.16 a um and at
+       least 0.432 um (nine tracks) apart, about twice the density of the
+       released block, because the west region is 26.46 um wide.
+     - none
+     - None needed.
+     - Pins of the guided post-CTS DEF. Floorplan log of the derivative. Run
+       record "First routed design and GDS", section Faults and fixes, for the
+       completion pins.
+   * - DR-35 Tightest global-route area at the south edge
+     - Global route of the guided placement gives its tightest area at
+       (217.7, 0.0) to (220.0, 2.3) um, 113% of what detailed routing can fill,
+       with 0.3% of the die above 100% and no overflow. Without guides it is
+       (80.9, 0.0) to (83.2, 2.3) um at 114%. Both lie 0.5 to 2.9 um inside the
+       pin edge of an odd bank's descriptor memory (bank 5 at x = 217.196 um,
+       bank 1 at 80.332 um), at the channel mouth on the south edge. The memory
+       blocks M1 to M4 from y = 1.104 um, so only the strip below it keeps M2
+       and M4.
+     - minor
+     - None in the floorplan. The six-bank placement had the same 113%, and
+       the first routed six-bank design, at 112%, had no violation. The
+       derivative's first detailed route left 42 violations, shorts on M6 over
+       the descriptor memories and not at the south edge, which a further
+       pass of the router cleared (run record "Eight-bank derivative", section
+       Routing).
+     - Global-route logs of the guided and unguided placements (GRT-9011). Run
+       records "Placement at six banks" (113% at 180.1, 0.0 um) and "First
+       routed design and GDS" (112%, no violation).
+   * - DR-36 Rows, taps and pin access around the memories
+     - The narrowest row segment is 14.53 um, behind the wait-list memories of
+       two neighbouring tiles. No row lies in the 0.144 um gap between a
+       descriptor and a wait-list memory or in a halo. Every row segment ends
+       in an endcap, and the taps stand 50 um apart in each row and 25 um apart
+       between alternate rows, so no channel site is more than 16.3 um from a
+       tap in its own row. The lowest wait-list pin lies 0.192 um (four M4
+       tracks) above the top edge of the descriptor memory, the spacing that
+       routed without violation in the released block. Each memory clock buffer
+       stands 1.5 to 2.7 um from its pin.
+     - none
+     - None needed.
+     - Rows and cells of the guided post-CTS DEF with the memories' LEF pins.
+       Run record "First routed design and GDS", section Faults and fixes.
+   * - DR-37 Slot state outside its tile at eight banks
+     - The space behind a wait-list memory gives 296 um2 of rows against
+       577 um2 for a bank's 1,584 slot-state flops, and in the guided placement
+       it holds 1 to 181 of them a bank. Bank 7 has 1,377 of its slot-state
+       flops in the east region (x = 302 to 336 um), bank 0 has 761 in the west
+       region, bank 5 has 808 in the tile of banks 6 and 7 and bank 2 has 291
+       in the tile of banks 0 and 1. Bank 7's wakeup registers are in the east
+       region as well. Setup and hold are met.
+     - none
+     - None needed. The north strip of 41.5 um and the side regions, 40% (west)
+       and 33% (east) full, take the spill. The specification (section
+       Arrangement) places the slot state behind the wait-list memories, and at
+       six banks much of the slot state of banks 0, 4 and 5 was placed outside
+       its tile too (DR-27).
+     - Post-CTS DEF of the guided placement, flops by region.
+   * - DR-38 Outline of the derivative not derived in the specification
+     - The derivative's layout settings give its core as 335.232 x 167.67 um
+       and cite a specification section "Eight-bank derivative", which does not
+       exist. The specification's tables describe six banks only (14 macros,
+       three tiles, 24 um channels, 250 um of broadcast). The settings agree
+       with the first synthesis. (16,848.9 + 14,606.6) / 0.56 = 56,170.5 um2
+       gives 335.17 um at 2:1, rounded up to 335.232 um, and 167.56 um, rounded
+       up to 621 rows (167.67 um). The die is 339.66 x 169.83 um, 2.0000 to 1
+       and 57,684.5 um2 (at most 57,685). Four tiles of 68.432 um leave
+       26.46 um west, 35.04 um east and a north strip of 41.50 um, above the
+       minimums of 25, 33 and 18 um.
+     - minor
+     - The specification now has section Eight-bank derivative, with this
+       derivation, the region table, the 35 um channel and the pins. The
+       cycle budget keeps its six-bank estimates, and the eight-bank cycles
+       are judged by the sign-off timing.
+     - Floorplan log of the derivative, checked against the figures above.
+       Sign-off goals on core and die (``signoff/divot_cxs_b8.toml``).
+   * - DR-39 Bank count of the derivative
+     - The testbench may not override parameters, so a derivative with eight
+       banks cannot be built from the top level's parameter default of 6
+       without an RTL change.
+     - minor
+     - The top level takes ``BANKS`` from the define ``CXS_BANKS``, whose
+       default is 6, and the derivative's design description defines it as 8.
+       It is the only change of the frozen RTL. The released block's
+       synthesized netlist and final DEF built from the new tree equal
+       release 1.1's.
+     - Sign-off ``design`` and ``bench`` of ``signoff/divot_cxs_b8.toml`` (the
+       testbench's bank count check reads 8 from ``ID``). Run record
+       "Eight-bank derivative", section Released block.
+
 Found by the testbench
 ======================
 
@@ -370,6 +564,40 @@ testbench.
        next descriptor address, and up to two ready-list deliveries in a row
        while a walk waits, so that more ready chunks leave by a tail move.
      - ``workload``: ``FIGURE releases_per_cycle`` at least 2.0.
+   * - DR-40 Completion words of one use meet from both ports
+     - In a random case a use starts with an empty completion word on one
+       port and is finished by a word on the other. The queues keep order only
+       within a port, so both words can reach the scoreboard as one pair,
+       added port 0 first, and the finishing word counts before the empty
+       one. The scoreboard then flags ``OVER`` where the model, which keeps the
+       case's order, does not. At eight banks ``random3`` failed on it
+       (register ``ERR`` read 0x0010 at cycle 1399). The six-bank random cases
+       fail the same way with other testbench seeds (``random3`` at 16 of 41
+       seeds, ``random1`` at 4).
+     - minor
+     - The interface leaves the order of two ports' words free, so the design
+       is not changed. At eight banks the case generator sends the finishing
+       word on the port of the empty word. The six-bank case files are kept as
+       released, with the race left in them and passing at the default seed.
+     - ``b8/random1`` to ``b8/random3`` at eight banks, which passed at
+       testbench seeds 1 to 41. Listed as an open item of the six-bank cases
+       in the README.
+   * - DR-41 Release rate under priority arbitration
+     - At eight banks the workload run gives 1.998 releases a cycle against
+       2.0. With ``ARB[0]`` at 1 (its reset value) the head of bank 0's queue
+       has the lowest priority from cycle 1403 to 1420 and is granted four
+       times, so its queue stays full and its walker stalls. Banks 1 to 3, busy
+       with an append about every second cycle on their descriptor ports and
+       held by the free-entry bound, cannot make up its share, and at cycle
+       1420 only bank 0 offers a chunk. Six banks give the same 1.998 at
+       testbench seeds 3, 5, 7 and 8, and 2.000 at the default seed. With
+       ``ARB[0]`` at 0 every one of ten seeds gives 2.000 at both bank counts.
+     - serious
+     - None in the frozen RTL, whose only allowed change is the bank count.
+       The derivative's goal is listed as open in ``signoff/pending`` with
+       its figure of 1.998.
+     - ``b8/workload``: ``FIGURE releases_per_cycle`` 1.998. Sign-off goals of
+       ``signoff/divot_cxs_b8.toml``.
 
 Testbench cases from the model
 ==============================

@@ -785,6 +785,122 @@ The figures of release 1.0 are given with their sources in the README
 by corner in the integration notes (section Clocks). Earlier figures, with
 the RTL of each stage, stay in the run records named in this document.
 
+Eight-bank derivative
+=====================
+
+Configuration
+-------------
+
+The derivative ``divot_cxs_b8`` is the frozen RTL built with eight banks and
+18 SRAM macros. Its design description (``designs/divot_cxs_b8.json``) defines
+``CXS_BANKS`` as 8, and the top level takes ``BANKS`` from that define, with
+6 as its default, so the testbench overrides no parameter. Every unit is at
+full size. The ports, clocks, modes, port budgets, pin edges and targets are
+those of the block, and the derivative is closed and signed off at 0.9 GHz
+(``constraints/func.sdc`` and ``shift.sdc``, ``signoff/divot_cxs_b8.toml``).
+Its main figures are given in the following table.
+
+==============================  ================================================
+Figure                          Value
+==============================  ================================================
+Banks (``BANKS``)               8, selected by ``CXS_BANKS``
+Capacity                        256 chunks a bank, 2,048 in all
+Wakeups                         at most two a cycle, one per register file,
+                                broadcast to all eight banks
+Completion to release           at most 9 cycles without contention
+Release rate                    2 commands a cycle, sustained
+Macros                          18: 8 ``fakeram_256x128``, 8 ``fakeram7_256x32``,
+                                2 ``fakeregfile_128x64``
+Cells at first synthesis        121,874, of which 23,301 flip-flops
+Cell area                       16,848.9 um2 (LEF area, floorplan stage)
+Macro area                      14,606.6 um2
+Outline                         die 339.66 x 169.83 um (2:1), core
+                                335.232 x 167.67 um, 56% at the start of
+                                placement
+Cell count, planned             about 120,000 (est.), at most 240,000
+==============================  ================================================
+
+The planned size of the block, about 50,000 cells, was set before the RTL
+existed and is corrected here. At eight banks the first synthesis gave
+121,874 cells, within 2% of the estimate of 120,000 that was carried forward
+from the trial synthesis at eight banks (114,501 cells, section Fit check for
+other bank counts) as the RTL grew up to its freeze. Every bank adds about
+13,700 cells after scan insertion.
+
+Outline
+-------
+
+The outline is derived by the rule of section RTL freeze and outline. The
+macro area follows from the LEF sizes:
+
+    8 x 1,404.48 + 8 x 351.12 + 2 x 280.90 = 14,606.6 um2
+
+The core area is (16,848.9 + 14,606.6) / 0.56 = 56,170.5 um2. At 2:1 the width
+is the square root of 2 x 56,170.5, or 335.17 um, rounded up to two sites
+(0.108 um) as 335.232 um. The height is 56,170.5 / 335.232 = 167.56 um,
+rounded up to whole rows of 0.27 um as 167.67 um (621 rows). The margins are
+those of the block, 2.16 um west, 1.08 um south and north, and the east
+margin of 2.268 um takes the rest. The die is 339.66 x 169.83 um, exactly 2:1,
+and 57,684.5 um2.
+
+Floorplan
+---------
+
+The derivative keeps the arrangement of section Floorplan: four pair tiles
+along the south edge, the register files at the west edge with the completion
+pins between them, the intake's pins over the bank field on the north edge
+and the egress pins on the east edge. The regions are given in the following
+table, with x from the west and y from the south edge of the core.
+
+===========  ===========================  =====================================
+Region       Place (um)                   Contents
+===========  ===========================  =====================================
+West         x 0 to 26.46                 both register files, completion
+                                          queues and update loop
+Banks        x 26.46 to 300.19            four pair tiles of 68.43 um
+North strip  y 126.17 to 167.67           descriptor buses, intake, slot state
+East         x 300.19 to 335.23           egress lanes and skid buffers
+===========  ===========================  =====================================
+
+The channel of a tile is 35 um rounded to the macro grid, 34.99 um, so a tile
+is 16.72 + 34.99 + 16.72 = 68.43 um wide and the four tiles take 273.73 um.
+The wider channel leaves the side regions 61.50 um between them, split 43% to
+the west, which still holds what the scoreboard and the crossbar need. The fit
+check of section Fit check for other bank counts passes: a north strip of
+41.50 um (at least 18), a west region of 26.46 um (at least 25) and an east
+region of 35.04 um (at least 33).
+
+Each channel faces 360 memory inputs of its two descriptor and two wait-list
+memories, which need about 50 ps of hold each at every corner. A pair tile
+holds 7,540 um2 of rows for the logic of its two banks, about 4,150 um2 after
+scan insertion, so the area around a tile is about 58% used before hold
+buffers.
+
+Each bank's logic was also placed in a region at its memories' pin edge for a
+first placement, with the crossbar in the east region, and compared with the
+unguided placement (run record "Eight-bank derivative", section Floorplan).
+The guides halved the wires at the memory pins, but the paths between banks,
+through the crossbar and the register read mux, grew, and setup missed by
+160 ps at global route where the unguided placement closed. The derivative is
+placed without guides.
+
+Pins
+----
+
+The ports stand on the edges of the block. The pins as placed are given in
+the following table.
+
+======  ========================================================  =====  ==========================================
+Edge    Ports                                                     Pins   Stretch (um)
+======  ========================================================  =====  ==========================================
+North   ``clk``, ``rst_n``                                        2      169.26 to 170.27, the middle of the edge
+North   ``s_desc_*``                                              291    29.10 to 301.88, over the bank field
+West    ``comp0_*``, ``comp1_*``                                  68     74.75 to 88.48, between the register files
+East    ``m_cmd0_*``, ``m_cmd1_*``                                262    1.40 to 168.44, the whole core height
+South   ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``,  54     2.41 to 27.37, short of the bank field
+        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+======  ========================================================  =====  ==========================================
+
 Verification
 ============
 
