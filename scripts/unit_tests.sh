@@ -42,7 +42,7 @@ unit intake     '^PASS tb_intake'                          sh tests/unit/intake/
 unit scoreboard '^PASS tb_scoreboard'                      sh tests/unit/scoreboard/run.sh
 unit crossbar   '^PASS: 0 errors'                          make --no-print-directory -C tests/unit/xbar run
 unit ring       '^PASS: 0 errors'                          make --no-print-directory -C tests/unit/ring run
-unit slots      '^slots: 3 seeds passed, 2 mutants caught' sh tests/unit/slots/run.sh
+unit slots      '^slots: 3 seeds passed, 3 mutants caught' sh tests/unit/slots/run.sh
 
 if [ "$failed" -ne 0 ]; then
   echo "unit: $failed of $ran testbenches failed"

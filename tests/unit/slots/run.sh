@@ -69,7 +69,7 @@ run_mutant() {
   echo "mutant $name  caught: $first"
 }
 
-mkdir -p "$out/mutant_found_any" "$out/mutant_found_bit"
+mkdir -p "$out/mutant_found_any" "$out/mutant_found_bit" "$out/mutant_stack_held"
 
 # found_any held at 1
 sed "s/found_any = 1'b0;/found_any = 1'b1;/" rtl/cxs_bank_slots.sv \
@@ -81,4 +81,9 @@ perl -0pe "s/if \(group_bits\[i\]\) begin\s*found_bit = 1'b1;\s*first_bit = 4'\(
   rtl/cxs_bank_slots.sv > "$out/mutant_found_bit/cxs_bank_slots.sv"
 run_mutant found_bit
 
-echo "slots: 3 seeds passed, 2 mutants caught"
+# a stack bit that never holds
+sed "s/stack\[g\]\[s\] <= (stack\[g\]\[s\] \&\& !clear) || set;/stack[g][s] <= 1'b0;/" rtl/cxs_bank_slots.sv \
+  > "$out/mutant_stack_held/cxs_bank_slots.sv"
+run_mutant stack_held
+
+echo "slots: 3 seeds passed, 3 mutants caught"
