@@ -30,6 +30,7 @@ Record                      Stage reached  WNS     TNS  Hold    Overflow  DRC  A
 ``release_1_0.rst``         sign-off       +0.091  0    +0.009  0         0    15,767 um2, 63%
 ``speed_grade_1ghz.rst``    sign-off       +0.064  0    +0.008  0         0    15,867 um2, 63%
 ``release_1_1.rst``         sign-off       +0.064  0    +0.008  0         0    15,867 um2, 63%
+``divot_cxs_b8.rst``        sign-off       +0.073  0    +0.009  0         0    20,413 um2, 63%
 ==========================  =============  ======  ===  ======  ========  ===  ===============
 
 2 Conditions
@@ -38,7 +39,9 @@ Record                      Stage reached  WNS     TNS  Hold    Overflow  DRC  A
 Every run uses the functional constraints, the SS libraries at 0.63 V and
 100 C, LVT with SLVT where timing needs it, and 8 threads. The runs up to
 release 1.0 are timed at 1.111 ns (0.9 GHz); ``speed_grade_1ghz.rst`` and
-later ones are laid out and timed at 1.0 ns, the 1.0 GHz grade. The records up to
-the first placement are at 8 banks, the later ones at 6. Runs before the
+later ones are laid out and timed at 1.0 ns, the 1.0 GHz grade, but for
+``divot_cxs_b8.rst``, the eight-bank derivative, at 1.111 ns. The records up to
+the first placement are at 8 banks, the later ones at 6 but for the
+derivative's, which is at 8. Runs before the
 bank RTL landed used a stand-in for that unit, and their cell counts are not
 those of the design.
