@@ -282,11 +282,13 @@ DRC and LVS                             0 violations
 
 The mutant check drew two survivors within its bars: mutant 22, the stack
 bit's next value stuck at 0 in bank 4 (``rtl/cxs_bank_slots.sv`` line 94),
-and mutant 105, ``found_any`` held at 1 after a set group bit in bank 1
-(line 170), of the kind of the released block's mutant 102. The slot bits'
-unit testbench fails on both (the first at cycle 4, through
-``wake_hits_stack``), and ``make unit`` runs the first as a third mutated
-copy. Why no top-level case sees a
+and mutant 105, the value after ``if (group_any[i]) begin`` stuck at 1 in
+the logic of bank 1's ``found_any`` (line 170), of the kind of the released
+block's mutant 102. The slot bits' unit testbench fails on a copy with the
+stack bit held at 0 (cycle 4, through ``wake_hits_stack``), and on copies
+with ``found_any`` held at 1 or with that branch always taken (cycle 4,
+through ``scan_busy``); ``make unit`` runs the first as a third mutated
+copy, beside the copy that holds ``found_any`` at 1. Why no top-level case sees a
 stack bit of bank 4 that never holds was not traced.
 
 No run under the release bars was made, because the open goal fails it.
