@@ -269,3 +269,40 @@ The Liberty models need the following care at the chip level:
   ``s_desc_*`` inputs. (Against sign-off's own port slacks of the release
   1.0 build the figures were 44 ps, and 7.2 ps at SS and 4.2 ps at FF; that
   comparison was not repeated for release 1.1.)
+
+Eight-bank derivative
+=====================
+
+``divot_cxs_b8`` is the same block with eight banks and 18 SRAM macros, a
+hard macro of 339.66 x 169.83 um (2:1) closed at 0.9 GHz (specification,
+section Eight-bank derivative). Its ports, clocks, modes, port budgets, resets
+and register map are those of the block, with eight free-count registers,
+and its pins stand on the same edges. The pins of its build are given in the
+following table, written by ``scripts/pin_table.py`` from its final DEF.
+
+=======  ============  =====  =====  ======================
+Edge     Interface     Layer  Pins   Stretch (um)
+=======  ============  =====  =====  ======================
+north    s_desc        M5     291    29.100 to 301.884
+north    rst_n         M5     1      169.260 to 169.260
+north    clk           M5     1      170.268 to 170.268
+west     comp0         M4     34     74.748 to 81.516
+west     comp1         M4     34     81.708 to 88.476
+east     m_cmd0        M4     131    1.404 to 84.588
+east     m_cmd1        M4     131    85.212 to 168.444
+south    ring_clk      M5     1      2.412 to 2.412
+south    ring_in       M5     16     2.844 to 9.948
+south    ring_out      M5     16     10.428 to 17.484
+south    ring_rst_n    M5     1      17.964 to 17.964
+south    scan_en       M5     1      18.444 to 18.444
+south    scan_in       M5     9      18.876 to 22.668
+south    scan_out      M5     9      23.148 to 26.892
+south    test_mode     M5     1      27.372 to 27.372
+=======  ============  =====  =====  ======================
+
+The derivative's supply straps are those of the block, M9 at a 7.2 um pitch
+over the whole die. Its hand-off views are written as the block's are, but
+their read-back check fails at one input (``m_cmd1_tready``, whose hold arc
+in the Liberty model lies 5.1 ps below the block's own hold slack at SS and
+2.6 ps at FF), so they are not part of this release (run record "Eight-bank
+derivative", section 7). The model errs on the safe side for hold.

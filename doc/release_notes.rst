@@ -10,6 +10,76 @@ DIVOT-CXS release notes
 .. sectnum::
    :suffix: .
 
+Release 1.2
+===========
+
+Release 1.2 adds the eight-bank derivative ``divot_cxs_b8`` beside the
+released block. The derivative is the frozen RTL with ``BANKS`` = 8 and 18
+SRAM macros (2,048 chunks of capacity), selected by the define
+``CXS_BANKS`` in its own design description, laid out at 0.9 GHz in its own
+2:1 outline of 339.66 x 169.83 um with the block's pins on the same edges
+(specification, section Eight-bank derivative). It was built from a clean
+checkout of commit 2dfc690 with ``make derivative SIGNOFF_FLAGS=--record``,
+which ran its flow to GDS, its own checks and its whole sign-off (run record
+"Eight-bank derivative").
+
+The released six-bank block is release 1.1's. Its synthesized netlist and
+final DEF, rebuilt from the tree of this release, are equal byte for byte to
+those of a clean checkout of release 1.1 (commit a4799ef), so its two
+sign-offs stand and were not run again.
+
+The derivative's sign-off figures at 0.9 GHz are given in the following
+table.
+
+============================  ==========================================================
+Figure                        Eight-bank derivative
+============================  ==========================================================
+Verdict                       SIGNOFF OPEN, 27 passed, the goal of the release rate open
+Setup slack, func, SS         +73.3 ps
+Hold slack, func, FF and SS   +8.7 ps, +23.4 ps
+Setup slack, shift, SS        +289.2 ps
+Static IR drop (est.)         1.57%
+Power at the workload (est.)  137.9 mW
+Release rate, wakeup          1.998 a cycle (goal 2.0), 8 cycles
+Cells after synthesis         121,856
+Die                           339.66 x 169.83 um, 2:1
+============================  ==========================================================
+
+What changed:
+
+* The top level takes its bank count from ``CXS_BANKS`` (default 6), the only
+  change of the frozen RTL (DR-39). ``make DERIVATIVE=divot_cxs_b8`` builds
+  the derivative in ``build/divot_cxs_b8``, ``make derivative`` runs it to its
+  whole sign-off, and CI runs its flow through global placement with the
+  floorplan check and its early sign-off.
+* The derivative's floorplan keeps the block's arrangement with four pair
+  tiles and 35 um channels. Bank guides were tried and compared with the
+  unguided placement, and are not used (DR-33, run record "Eight-bank
+  derivative", section 4).
+* The routing stage calls the router again, up to three times, while
+  violations remain, and stops if any are left. The block routes clean at
+  once and is unchanged.
+* The testbench's cases for eight banks are in ``tests/cases/b8``, generated
+  from the derivative's design description (DR-40).
+* The released block's wire length in ``runs/signoff.csv`` was renewed from
+  release 1.1's build (924,924 um).
+* The slot bits' unit testbench runs a third mutated copy, a stack bit that
+  never holds, which survived the derivative's top-level mutant run.
+
+Open items of release 1.2: those of release 1.1 below, and these of the
+derivative:
+
+* The release rate of 1.998 against 2.0 (``signoff/pending``, DR-41): under
+  priority arbitration a bank whose queue head has the lowest priority
+  stalls, and the frozen RTL may not change. The released block's 2.000
+  depends on the testbench seed in the same way.
+* The views' read-back check fails at ``m_cmd1_tready`` (hold, 5.1 ps at SS
+  and 2.6 ps at FF below the block), so the derivative's views are not
+  released.
+* The six-bank random cases keep the completion-port race of DR-40.
+* A whole run of the derivative peaked at 81.7 GB of memory and swap (48.3 GB
+  and 33.7 GB) and took 115 minutes at 4 cores.
+
 Release 1.1
 ===========
 
