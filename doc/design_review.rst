@@ -472,7 +472,7 @@ on the guided placement say so, since the derivative is placed without guides.
        the descriptor memories and not at the south edge, which a further
        pass of the router cleared (run record "Eight-bank derivative", section
        Routing).
-     - Global-route logs of the guided and unguided placements (GRT-9011). Run
+     - Global-route logs of the guided and unguided placements. Run
        records "Placement at six banks" (113% at 180.1, 0.0 um) and "First
        routed design and GDS" (112%, no violation).
    * - DR-36 Rows, taps and pin access around the memories
