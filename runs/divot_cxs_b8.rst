@@ -196,13 +196,18 @@ their read-back check fails at one input at both corners:
 
 The model's hold slack at ``m_cmd1_tready`` lies 5.1 ps below the block's at
 SS and 2.6 ps below at FF, where the check allows 1 ps. Every other check of
-the views passes, the budgets among them. The block's worst hold path from
-that input ends at ``u_egress.u_lane1.out_data_q[110]``, whose clock passes
-the lane's clock gate, and the gap scales with the corner's clock delay,
-about 5% of the gated part of that clock path. That points at the derate of
-the gated branch as the model counts it, but this was not traced to the end.
-The model errs on the safe side for hold at the top, and the miss is listed;
-the derivative's views are not a hand-off item of this release.
+the views passes, the budgets among them. The input fans out to 390 timed
+endpoints in egress lane 1, most behind hold buffers. Timed in the block with
+the views' constraints at SS, the worst of them (``u_egress.u_lane1.out_data_q[110]``)
+needs the input held 169.85 ps after ``clk`` at the pin (capture clock
+252.63 ps, hold 5.46 ps, shortest data path 88.24 ps), while the model's hold
+arc asks 174.92 ps. Taking the latest capture and the shortest data path of
+different endpoints would ask 180.38 ps. The model therefore merges part of
+the input's fan-out, which makes it 5.07 ps pessimistic at this port: a
+property of the model, not a fault of the block. Running the views with the
+clock gates' enable conditions taken off their arcs, as sign-off does with
+its library copies, changed nothing. The miss is listed, and the
+derivative's views are not a hand-off item of this release.
 
 8 Flow against sign-off timing
 ==============================
@@ -332,8 +337,8 @@ and swap together.
 ==================
 
 * The release rate of 1.998 (section 2), open in ``signoff/pending``.
-* The views' agreement at ``m_cmd1_tready`` (section 7), not traced to the
-  end.
+* The views' agreement at ``m_cmd1_tready`` (section 7), a 5.1 ps
+  pessimism of the model at a port of 390 endpoints, not answered.
 * The last 0.6 ps between the flow's timer and sign-off's (section 8).
 * Why the top-level cases leave mutant 22 alive (section 9).
 * No run under the release bars, and no whole run of the released block.
