@@ -74,7 +74,7 @@ include tools/tools.mk
 
 # ---------------------------------------------------------------- targets
 # SIGNOFF_CONFIGS is set with the sign-off targets below
-.PHONY: all unit model release derivative signoff-runs scan-shift-final xcheck-rtl metrics synth floorplan place cts route final gds final-image picture eco ir ir-cases shares-cases clock-cases check check-cases flow-cases early equivalence own-checks signoff flow image congestion clean FORCE
+.PHONY: all unit model release derivative signoff-runs scan-shift-final xcheck-rtl metrics synth floorplan place cts route final gds final-image picture eco ir ir-cases shares-cases clock-cases check check-cases flow-cases route-cases early equivalence own-checks signoff flow image congestion clean FORCE
 all: flow
 
 synth:     $(BUILD)/syn/$(DESIGN_TOP).v
@@ -291,6 +291,18 @@ flow-cases: $(BUILD)/fp/4_scan.odb
 	$(call flow_case,macro_overlap,place,FLOW_CASE=tests/cases/flow_macro_overlap.tcl,macros: .* overlaps)
 	$(call flow_case,open_supply,place,FLOW_CASE=tests/cases/flow_open_supply.tcl,supplies: )
 	$(call flow_case,strap_offset,pdn,FLOW_CASE=tests/cases/flow_strap_offset.tcl,pdn: .*PDN-0252)
+
+# Without further passes the derivative's first detailed route leaves
+# violations, and the routing stage must stop on them
+route-cases: $(BUILD)/cts/7_cts.odb
+	@rm -rf $(BUILD)/cases/route_no_further_pass && mkdir -p $(BUILD)/cases/route_no_further_pass/cts
+	@cp $(BUILD)/cts/7_cts.odb $(BUILD)/cases/route_no_further_pass/cts/
+	@if FLOW_BUILD=$(BUILD)/cases/route_no_further_pass FLOW_CASE=tests/cases/route_no_further_pass.tcl \
+	    $(PNR_RUN) flow/route.tcl > $(BUILD)/cases/route_no_further_pass.log 2>&1; then \
+	    echo "route_no_further_pass: the routing stage passed a route with violations"; exit 1; \
+	fi
+	@grep -m1 -E 'route: [0-9]+ violations left after 0 further passes' $(BUILD)/cases/route_no_further_pass.log \
+	    || { echo "route_no_further_pass: stopped for another reason"; tail -5 $(BUILD)/cases/route_no_further_pass.log; exit 1; }
 
 # Both speed grades judge the placed design early, each in a folder of its own
 $(BUILD)/signoff_early/pass: $(BUILD)/place/6_stitch.odb

@@ -51,8 +51,12 @@ detailed_route -output_drc $build/route/reports/drc.rpt \
 # knots over the memories that its rounds leave
 proc route_violations {path} {
     set file [open $path]
-    set count [regexp -all -line {^violation type:} [read $file]]
+    set text [read $file]
     close $file
+    set count [regexp -all -line {^violation type:} $text]
+    if {!$count && [string trim $text] ne ""} {
+        error "route: $path holds no violation that the stage can read"
+    }
     return $count
 }
 for {set pass 1} {$pass <= $route_extra_passes} {incr pass} {

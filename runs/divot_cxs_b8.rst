@@ -154,6 +154,10 @@ one horizontal layer above the memories' obstructions. A further
 call of the router, from its own wires, cleared all 42 in one pass, and the
 routing stage now makes up to three such passes and stops if any violation
 is left. The released block routes clean in its first call and is unchanged.
+``make route-cases DERIVATIVE=divot_cxs_b8`` allows no further pass, and the
+stage was seen to stop with ``route: 42 violations left after 0 further
+passes``. A report that holds text but no violation the stage can read also
+stops it, which was not run on a case.
 
 6 Closure
 =========
