@@ -752,9 +752,11 @@ def run_capacity():
     # a stack of every slot and generation in every bank, each woken only
     # after the whole fill has entered the banks: twice, or as often as the
     # testbench's chunk table still holds a whole fill (once at eight banks)
+    case.stack_fills = 0
     for _ in range(2):
         if case.next_chunk + BANKS * ref.ENTRIES > CHUNK_TABLE:
             break
+        case.stack_fills += 1
         case.post([case.arm(slot, gens[slot] ^ 1, 8, 8) for slot in range(256)])
         gens = [gen ^ 1 for gen in gens]
         last = every_slot(case, gens)
@@ -763,6 +765,23 @@ def run_capacity():
     case.check_free()
     case.check_counters()
     return case
+
+
+def stack_both_generations(case):
+    """A stack of each slot and generation in every bank, each fill woken
+    only after it has entered the banks. The slots start from a core reset."""
+    case.core_reset()
+    case.idle(20)
+    gens = [1] * 256
+    for _ in range(2):
+        case.post([case.arm(slot, gens[slot] ^ 1, 8, 8) for slot in range(256)])
+        gens = [gen ^ 1 for gen in gens]
+        last = every_slot(case, gens)
+        case.idle(60, after=last)
+        case.check_free()
+        finish_all(case, gens)
+    case.check_free()
+    case.check_counters()
 
 
 def every_slot(case, gens):
@@ -780,7 +799,7 @@ def finish_all(case, gens):
     case.drain()
 
 
-def run_collide():
+def run_collide(stack_fills=2):
     """Append and wakeup of one slot meeting in a bank."""
     case = Case("collide", seed=15)
     case.lane_mode(LANE_READY)
@@ -919,6 +938,11 @@ def run_collide():
     case.post([case.chunk(1, slot, 1) for _ in range(8)])
     case.drain()
     case.check_counters()
+
+    # where the capacity case holds only one fill of stacks (eight banks),
+    # the other generation's stacks follow here
+    if stack_fills < 2:
+        stack_both_generations(case)
     return case
 
 
@@ -1513,8 +1537,9 @@ def main():
         BANKS = design_banks(sys.argv[2])
     print(f"{BANKS} banks")
     os.makedirs(directory, exist_ok=True)
-    cases = [run_workload(), run_latency(), run_reuse(), run_capacity(),
-             run_collide(), run_backpressure(), run_reset(), run_ring(),
+    capacity = run_capacity()
+    cases = [run_workload(), run_latency(), run_reuse(), capacity,
+             run_collide(capacity.stack_fills), run_backpressure(), run_reset(), run_ring(),
              run_errors(),
              run_random("random1", 101, LANE_RANDOM, 70, 10, 20),
              run_random("random2", 102, LANE_PATTERN, 0, 40, 0),
