@@ -27,7 +27,8 @@ review:
 * The capacity case fills every slot of every bank eight times, and at eight
   banks that is more than the testbench's table of 16,384 chunks. Its last
   fill now runs once at eight banks and twice at six, so the derivative's
-  capacity run covers one fill of every slot and generation less.
+  capacity run covers one fill of every slot and generation less. At eight
+  banks the collide case adds that fill after a core reset (section 9).
 * ``b8/random3`` failed with ``ERR`` reading 0x0010 at cycle 1399 (event
   787). A use began with an empty completion word on one port and was
   finished by a word on the other, and both reached the scoreboard as one
@@ -297,8 +298,36 @@ block's mutant 102. The slot bits' unit testbench fails on a copy with the
 stack bit held at 0 (cycle 4, through ``wake_hits_stack``), and on copies
 with ``found_any`` held at 1 or with that branch always taken (cycle 4,
 through ``scan_busy``); ``make unit`` runs the first as a third mutated
-copy, beside the copy that holds ``found_any`` at 1. Why no top-level case sees a
-stack bit of bank 4 that never holds was not traced.
+copy, beside the copy that holds ``found_any`` at 1.
+
+Mutant 22 holds one bit, the generation 1 stack of slot 125 in bank 4. It
+survived because the capacity case stacks every slot of one generation only
+at eight banks, so that slot's generation 1 chunks in bank 4 were always
+ready on arrival. At eight banks the collide case now ends with a core
+reset and two fills of 2,048 stacked chunks, generation 0 and then
+generation 1, each woken only after it has entered the banks. The six-bank
+case files are unchanged. With the sign-off's mutated build the new collide
+run stops on mutant 22 with one chunk never released, and passes with no
+mutant and with mutant 105. ``signoff run signoff/divot_cxs_b8.toml -j 4
+--only lock,design,bench,coverage,mutants`` at commit 5cb9ab9 ended:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 67 s
+   PASS  coverage     3 of 3 items passed, 67 s
+   PASS  mutants      2 of 2 items passed, 768 s
+           note: survivor 105 (control): rtl/cxs_bank_slots.sv:170: the value after 'if (group_any[i]) begin' stuck at 1, in the logic of g_bank[1].u_bank.u_slots.found_any
+
+The draw of 30 is caught in full, and the control draw at 19 of 20. Mutant
+105 is not caught at the ports by any case. With the branch always taken,
+``found_any`` stays at 1 and ``first_any`` at 0. A single wakeup reaches its
+group in the same cycle as without the mutant, so the wakeup latency stays
+at 8 cycles. Only when a busy walker wraps past the last woken group does
+the scan call group 0 first, which costs one cycle without a candidate, and
+the bank's clock gate stays enabled. The testbench checks the 9-cycle bound
+only for wakeups without contention, and the interface leaves the timing of
+contended releases free, so no case of the locked testbench can see it. The
+unit testbench catches it.
 
 No run under the release bars was made, because the open goal fails it.
 
@@ -344,5 +373,5 @@ and swap together.
 * The views' agreement at ``m_cmd1_tready`` (section 7), a 5.1 ps
   pessimism of the model at a port of 390 endpoints, not answered.
 * The last 0.6 ps between the flow's timer and sign-off's (section 8).
-* Why the top-level cases leave mutant 22 alive (section 9).
+* Mutant 105, which no top-level case can see (section 9).
 * No run under the release bars, and no whole run of the released block.
