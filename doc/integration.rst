@@ -304,6 +304,7 @@ The derivative's supply straps are those of the block, M9 at a 7.2 um pitch
 over the whole die. Its hand-off views are written as the block's are, but
 their read-back check fails at one input (``m_cmd1_tready``, whose hold arc
 in the Liberty model lies 5.1 ps below the block's own hold slack at SS and
-2.6 ps at FF, because the model merges part of that input's fan-out of 390
-endpoints), so they are not part of this release (run record "Eight-bank
+2.6 ps at FF, because the model writer takes the faster delay of two gate
+inputs that it treats as switching together), so they are not part of this
+release (run record "Eight-bank
 derivative", section 7). The model errs on the safe side for hold.

@@ -202,17 +202,54 @@ their read-back check fails at one input at both corners:
 The model's hold slack at ``m_cmd1_tready`` lies 5.1 ps below the block's at
 SS and 2.6 ps below at FF, where the check allows 1 ps. Every other check of
 the views passes, the budgets among them. The input fans out to 390 timed
-endpoints in egress lane 1, most behind hold buffers. Timed in the block with
-the views' constraints at SS, the worst of them (``u_egress.u_lane1.out_data_q[110]``)
-needs the input held 169.85 ps after ``clk`` at the pin (capture clock
-252.63 ps, hold 5.46 ps, shortest data path 88.24 ps), while the model's hold
-arc asks 174.92 ps. Taking the latest capture and the shortest data path of
-different endpoints would ask 180.38 ps. The model therefore merges part of
-the input's fan-out, which makes it 5.07 ps pessimistic at this port: a
-property of the model, not a fault of the block. Running the views with the
-clock gates' enable conditions taken off their arcs, as sign-off does with
-its library copies, changed nothing. The miss is listed, and the
-derivative's views are not a hand-off item of this release.
+endpoints in egress lane 1. Timed in the block with the views' constraints at
+SS, the worst of them (``u_egress.u_lane1.out_data_q[110]``) needs the input
+held 169.84 ps after ``clk`` at the pin (capture clock 252.63 ps, hold
+5.46 ps, shortest data path 88.24 ps), while the model's hold arc asks
+174.92 ps.
+
+The first reading, that the model merges the capture clock and the data
+path of different endpoints, was wrong. A model written with the hold checks
+of the other 389 endpoints disabled still asks 174.92 ps, while a model
+left with any other single endpoint agrees with the block within 0.01 ps.
+The capture clock, the hold time and the reconvergence pessimism (none) are
+the same in both, and the check reads the model's table at the same zero
+slews as the block's timing. With every derate at 1.0 the gap is 5.35 ps,
+and it scales with the early derate of one gate alone, ``_190470_``
+(AO32x1), in front of that flop. Its delay from A3 is 5.34 ps shorter in the
+model writer's timing than in the block's.
+
+The input reaches that gate twice: through one inverter at A3, falling at
+246.2 ps when the port rises, and through four cells at B1, rising at
+373.0 ps. The timer can count inputs of one gate that switch together with
+the faster delay of that case. The block's timing does not apply it here,
+since the two inputs move in opposite directions 127 ps apart, but the model
+writer does. With that setting off, the model agrees with the block at
+``m_cmd1_tready`` (169.84 ps). The setting is global, and the two ways to
+use it both failed:
+
+=====================================  ==========================================
+Setting off                            Result at SS
+=====================================  ==========================================
+while the model is written             ``m_cmd1_tready`` agrees, 20 other
+                                       faults with the model optimistic where
+                                       inputs do switch together
+                                       (``comp0_valid`` hold +6.0 ps,
+                                       ``ring_in[11]`` hold +10.2 ps)
+for the whole session                  every check passes at SS and FF, but
+                                       only because the block's own port
+                                       slacks rise at 334 ports (up to
+                                       +10.3 ps of hold at ``ring_in[8]``),
+                                       which no longer matches how sign-off
+                                       times the block
+=====================================  ==========================================
+
+Neither was kept. The model writer offers no other control, and a Liberty
+arc cannot hold the exception for one input. The miss is therefore a limit
+of the model writer, on the safe side for hold at this port, and the
+derivative's views are not a hand-off item of this release. These runs used
+the release 1.2 build of the derivative, in sessions outside the flow; the
+settings are named in the tools' log excerpts.
 
 8 Flow against sign-off timing
 ==============================
@@ -371,7 +408,7 @@ and swap together.
 
 * The release rate of 1.998 (section 2), open in ``signoff/pending``.
 * The views' agreement at ``m_cmd1_tready`` (section 7), a 5.1 ps
-  pessimism of the model at a port of 390 endpoints, not answered.
+  pessimism of the model writer's timing of one gate.
 * The last 0.6 ps between the flow's timer and sign-off's (section 8).
 * Mutant 105, which no top-level case can see (section 9).
 * No run under the release bars, and no whole run of the released block.
