@@ -595,7 +595,12 @@ testbench.
      - serious
      - None in the frozen RTL, whose only allowed change is the bank count.
        The derivative's goal is listed as open in ``signoff/pending`` with
-       its figure of 1.998.
+       its figure of 1.998. Proposed, not applied: a free queue of eight
+       places in place of six (``FREE_QUEUE`` in ``rtl/cxs_bank.sv``), which
+       lifts the free-entry bound of the walker from five to seven. In a copy
+       of the RTL it gave 2.000 at ten testbench seeds at both bank counts,
+       and every eight-bank case passed. Only the testbench was run on it,
+       and the six-bank ``random3`` case then fails on the race of DR-40.
      - ``b8/workload``: ``FIGURE releases_per_cycle`` 1.998. Sign-off goals of
        ``signoff/divot_cxs_b8.toml``.
 

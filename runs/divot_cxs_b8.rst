@@ -45,6 +45,14 @@ review:
   round-robin arbitration gives 2.000 at ten seeds for both bank counts. The
   frozen RTL may not change, so the goal is open in ``signoff/pending``
   (DR-41).
+* A copy of the RTL with a free queue of eight places in place of six
+  (``FREE_QUEUE`` in ``rtl/cxs_bank.sv``), built for the testbench alone
+  with Verilator, gave 2.000 at testbench seeds 1 to 10 at eight banks,
+  where the tree gives 1.998 at all ten, and 2.000 at the same seeds at six
+  banks. A release queue of six entries in place of four did the same. Every
+  eight-bank case passed on the first copy, and at six banks ``random3``
+  failed on the race of DR-40 (``ERR`` read 0x0010 at event 787). The copy
+  was not synthesized or laid out, and the change is not applied.
 
 Sign-off's design and bench checks of the derivative then passed:
 
