@@ -65,6 +65,10 @@ What changed:
   release 1.1's build (924,924 um).
 * The slot bits' unit testbench runs a third mutated copy, a stack bit that
   never holds, which survived the derivative's top-level mutant run.
+* At eight banks the collide case ends with the fill of stacks that the
+  capacity case leaves out, both generations of every slot in every bank,
+  and catches that mutant at the top level. A second whole run, from a clean
+  checkout of commit 6b0cad8, gave every figure of the table again.
 
 Open items of release 1.2: those of release 1.1 below, and these of the
 derivative:
@@ -72,10 +76,15 @@ derivative:
 * The release rate of 1.998 against 2.0 (``signoff/pending``, DR-41): under
   priority arbitration a bank whose queue head has the lowest priority
   stalls, and the frozen RTL may not change. The released block's 2.000
-  depends on the testbench seed in the same way.
+  depends on the testbench seed in the same way. A free queue of eight
+  places met 2.000 in a copy of the RTL, with the testbench alone, and is
+  proposed, not applied.
 * The views' read-back check fails at ``m_cmd1_tready`` (hold, 5.1 ps at SS
-  and 2.6 ps at FF below the block), so the derivative's views are not
-  released.
+  and 2.6 ps at FF below the block), because the model writer times two
+  inputs of one gate as switching together, so the derivative's views are
+  not released.
+* Mutant 105 of the derivative's control draw is not caught at the top
+  level. It changes only the timing of contended releases.
 * The six-bank random cases keep the completion-port race of DR-40.
 * A whole run of the derivative peaked at 81.7 GB of memory and swap (48.3 GB
   and 33.7 GB) and took 115 minutes at 4 cores.

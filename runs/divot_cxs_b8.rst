@@ -411,7 +411,36 @@ the RTL proof's read of the design 22.1 GB, against 39 GB and 17.9 GB at six
 banks. A whole run of the derivative therefore needs about 82 GB of memory
 and swap together.
 
-12 Not run or open
+12 Whole run of the later tree
+==============================
+
+After the collide case gained its stacks (section 9), a clean clone of
+commit 6b0cad8 ran ``make derivative SIGNOFF_FLAGS=--record`` alone on the
+machine, with ``build/`` linked to the build of the run above. The routing
+stage ran again, since ``flow/route.tcl`` had changed after commit 2dfc690
+(section 5). It took 4 minutes, again left 42 violations after the first
+detailed route and closed them in one further pass. Its DEF equals the one
+that the earlier run routed (SHA-256 735fecc6839fc012 in its first 16
+digits), and so does its database, so the ECO and final stages, whose inputs
+are hashed, were not run again. Synthesis and the stages before routing were
+not run again either, their inputs being unchanged.
+
+The own checks gave the same figures and the same one failure, the views'
+agreement at ``m_cmd1_tready`` (section 7). The whole sign-off ended:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3800 s
+   OPEN  goals        12 of 13 items passed, 0 s
+   SIGNOFF OPEN divot_cxs_b8 (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure that it wrote to ``runs/signoff.csv`` equals the earlier run's,
+so the file is unchanged. The mutant check caught its draw of 30 in full
+(100%, against 96.7% before) and 19 of 20 control mutants, with mutant 105
+the survivor. The call took 124 minutes and peaked at 81.5 GB of memory and
+swap together (48.3 GB and 33.3 GB).
+
+13 Not run or open
 ==================
 
 * The release rate of 1.998 (section 2), open in ``signoff/pending``.
@@ -420,3 +449,5 @@ and swap together.
 * The last 0.6 ps between the flow's timer and sign-off's (section 8).
 * Mutant 105, which no top-level case can see (section 9).
 * No run under the release bars, and no whole run of the released block.
+* The free-queue change of DR-41, tried on a copy of the RTL with the
+  testbench alone (section 2).
