@@ -757,10 +757,7 @@ def run_capacity():
         if case.next_chunk + BANKS * ref.ENTRIES > CHUNK_TABLE:
             break
         case.stack_fills += 1
-        case.post([case.arm(slot, gens[slot] ^ 1, 8, 8) for slot in range(256)])
-        gens = [gen ^ 1 for gen in gens]
-        last = every_slot(case, gens)
-        case.idle(60, after=last)
+        gens = stack_fill(case, gens)
         finish_all(case, gens)
     case.check_free()
     case.check_counters()
@@ -774,14 +771,21 @@ def stack_both_generations(case):
     case.idle(20)
     gens = [1] * 256
     for _ in range(2):
-        case.post([case.arm(slot, gens[slot] ^ 1, 8, 8) for slot in range(256)])
-        gens = [gen ^ 1 for gen in gens]
-        last = every_slot(case, gens)
-        case.idle(60, after=last)
+        gens = stack_fill(case, gens)
         case.check_free()
         finish_all(case, gens)
     case.check_free()
     case.check_counters()
+
+
+def stack_fill(case, gens):
+    """The next use of every slot armed and stacked in every bank, left to
+    settle. Returns the new generations."""
+    case.post([case.arm(slot, gens[slot] ^ 1, 8, 8) for slot in range(256)])
+    gens = [gen ^ 1 for gen in gens]
+    last = every_slot(case, gens)
+    case.idle(60, after=last)
+    return gens
 
 
 def every_slot(case, gens):
