@@ -74,7 +74,7 @@ include tools/tools.mk
 
 # ---------------------------------------------------------------- targets
 # SIGNOFF_CONFIGS is set with the sign-off targets below
-.PHONY: all unit model release derivative signoff-runs scan-shift-final xcheck-rtl metrics synth floorplan place cts route final gds final-image picture eco ir ir-cases shares-cases clock-cases check check-cases flow-cases route-cases early equivalence own-checks signoff flow image congestion clean FORCE
+.PHONY: all unit cases-check model release derivative signoff-runs scan-shift-final xcheck-rtl metrics synth floorplan place cts route final gds final-image picture eco ir ir-cases shares-cases clock-cases check check-cases flow-cases route-cases early equivalence own-checks signoff flow image congestion clean FORCE
 all: flow
 
 synth:     $(BUILD)/syn/$(DESIGN_TOP).v
@@ -323,6 +323,19 @@ $(BUILD)/equivalence/pass: $(BUILD)/place/6_stitch.odb
 # ---------------------------------------------------------------- unit testbenches
 unit:
 	scripts/unit_tests.sh
+
+# ---------------------------------------------------------------- case files
+# The committed cases of both bank counts against the generator, then a copy
+# with one changed word, which the check must refuse
+cases-check:
+	tests/check_cases.sh
+	rm -rf build/cases_bad
+	cp -r tests/cases build/cases_bad
+	sed -i '100s/[0-9a-f]/f/' build/cases_bad/b8/collide.events.hex
+	! cmp -s tests/cases/b8/collide.events.hex build/cases_bad/b8/collide.events.hex
+	@if tests/check_cases.sh build/cases_bad > build/cases_bad.log 2>&1; then \
+	    echo "cases-check: the check passed a changed case file"; exit 1; fi
+	grep -m1 'collide.events.hex differs' build/cases_bad.log
 
 # ---------------------------------------------------------------- sign-off
 # Rebuilds whatever is stale, runs the project's own checks on the signed

@@ -32,6 +32,7 @@ ci-function:
 ci-unit:
 	@mkdir -p $(BUILD)/ci
 	scripts/unit_tests.sh
+	$(MAKE) --no-print-directory cases-check
 	@touch $(BUILD)/ci/unit.pass
 
 # ---------------------------------------------------------------- layout through global placement

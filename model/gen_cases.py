@@ -944,7 +944,7 @@ def run_collide(stack_fills=2):
     case.check_counters()
 
     # where the capacity case holds only one fill of stacks (eight banks),
-    # the other generation's stacks follow here
+    # stacks of both generations follow here, after a core reset
     if stack_fills < 2:
         stack_both_generations(case)
     return case
