@@ -91,9 +91,13 @@ min = 2.0
 figure = "bench_wakeup_cycles"        # FIGURE wakeup_cycles, completion port to egress port, no contention
 max = 9
 
-# ---------------------------------------------------------------- outline
-# The die area joins these limits once the derivative's outline is derived from its
-# synthesized cell and macro area at 56% starting utilization
+# ---------------------------------------------------------------- outline, fixed at first synthesis
+# Die from the first eight-bank synthesis's cell and macro area at 56% starting
+# utilization: 339.66 x 169.83 um, 57,684.5 um2
+[[goal]]
+figure = "die_area_um2"
+max = 57685.0
+
 [[goal]]
 figure = "die_aspect"                 # the block outline is a 2:1 rectangle
 value = "die_width_um / die_height_um"
