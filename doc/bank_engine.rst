@@ -63,7 +63,7 @@ Entry register          flip-flops                  one chunk and its entry
 Ready tail              flip-flops                  newest ready chunk and its entry
 Release queue           flip-flops                  four chunks with their entries
 Held wait write         flip-flops                  slot and wait word of a deferred write
-Free entries            flip-flops and memory       released entry, free queue (6), never-used
+Free entries            flip-flops and memory       released entry, free queue (10), never-used
                                                     counter, linked free list
 ======================  ==========================  ============================================
 
@@ -286,7 +286,7 @@ queue, and ``free_count`` counts it from that cycle on. An append takes its entr
 Order  Source                  Refill
 =====  ======================  =============================================
 1      entry freed this cycle  pop of the release queue in the cycle before
-2      free queue (6 places)   freed entries not taken, and free-list pops
+2      free queue (10 places)  freed entries not taken, and free-list pops
 3      never-used counter      counts up from 0 to 256 after reset
 =====  ======================  =============================================
 
@@ -307,8 +307,14 @@ pop's data returned, at the earliest.
 A chunk in the release queue or in flight to it frees its entry later, and a
 pop in flight fills one place. The walker starts a delivery, and a pop is
 issued, only if the free queue, the freed entry, the pops in flight, the
-release queue and the reads in flight add up to at most five (six for a pop
+release queue and the reads in flight add up to at most nine (ten for a pop
 together with a delivery), so the free queue never overflows.
+
+The free queue has ten places because a busy bank keeps four entries waiting
+at the spill threshold, and a freed entry beside them, while its release queue
+fills. With ten places the walker can still fill all four release-queue places
+at that level, and it can read ahead while the bank is passed over at the
+crossbar. With six places it stopped at one (design review, DR-41).
 
 9 Descriptor memory schedule
 ============================

@@ -32,7 +32,7 @@ module cxs_bank
   output logic [8:0]           free_count
 );
 
-  localparam int FREE_QUEUE    = 6;
+  localparam int FREE_QUEUE    = 10;
   localparam int RELEASE_QUEUE = 4;
   localparam int READY_BURST   = 2;
 
