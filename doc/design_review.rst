@@ -576,12 +576,12 @@ testbench.
        seeds, ``random1`` at 4).
      - minor
      - The interface leaves the order of two ports' words free, so the design
-       is not changed. At eight banks the case generator sends the finishing
-       word on the port of the empty word. The six-bank case files are kept as
-       released, with the race left in them and passing at the default seed.
-     - ``b8/random1`` to ``b8/random3`` at eight banks, which passed at
-       testbench seeds 1 to 41. Listed as an open item of the six-bank cases
-       in the README.
+       is not changed. The case generator sends the finishing word on the
+       port of the empty word, first at eight banks and since release 1.3 at
+       both bank counts, and ``make cases-check`` holds the case files to it.
+     - ``random1`` to ``random3`` at six banks and ``b8/random1`` to
+       ``b8/random3`` at eight, which pass at testbench seeds 1 to 41
+       (``make random-seeds`` at six banks; run record "Release 1.3").
    * - DR-41 Release rate under priority arbitration
      - At eight banks the workload run gives 1.998 releases a cycle against
        2.0. With ``ARB[0]`` at 1 (its reset value) the head of bank 0's queue
@@ -590,19 +590,28 @@ testbench.
        with an append about every second cycle on their descriptor ports and
        held by the free-entry bound, cannot make up its share, and at cycle
        1420 only bank 0 offers a chunk. Six banks give the same 1.998 at
-       testbench seeds 3, 5, 7 and 8, and 2.000 at the default seed. With
-       ``ARB[0]`` at 0 every one of ten seeds gives 2.000 at both bank counts.
+       case seeds 3, 5, 7 and 8, and 2.000 at the committed seed. With
+       ``ARB[0]`` at 0 every seed gives 2.000 at both bank counts.
      - serious
-     - None in the frozen RTL, whose only allowed change is the bank count.
-       The derivative's goal is listed as open in ``signoff/pending`` with
-       its figure of 1.998. Proposed, not applied: a free queue of eight
-       places in place of six (``FREE_QUEUE`` in ``rtl/cxs_bank.sv``), which
-       lifts the free-entry bound of the walker from five to seven. In a copy
-       of the RTL it gave 2.000 at ten testbench seeds at both bank counts,
-       and every eight-bank case passed. Only the testbench was run on it,
-       and the six-bank ``random3`` case then fails on the race of DR-40.
-     - ``b8/workload``: ``FIGURE releases_per_cycle`` 1.998. Sign-off goals of
-       ``signoff/divot_cxs_b8.toml``.
+     - A free queue of ten places in place of six (``FREE_QUEUE`` in
+       ``rtl/cxs_bank.sv``), at both bank counts. Four releasing banks have
+       exactly two releases a cycle of descriptor-port capacity, since each
+       chunk costs a walker read and either an append write or a spill. Under
+       priority arbitration the shares are unequal, and a passed-over bank
+       can keep its port busy only by reading ahead into its release queue.
+       The walker may read only while the free queue, the freed entry, the
+       release queue and the read in flight stay below the free queue's
+       places. A free queue waits at its spill threshold of four with a
+       freed entry beside it, so ten places are the fewest that let such a
+       bank fill all four places of its release queue. The cost is 36
+       flip-flops a bank. Six release-queue places did better on the rate
+       but took the six-bank synthesis to 102,272 cells, over the ceiling of
+       100,000.
+     - ``make release-rate``: the workload case at case seeds 1 to 40, six
+       and eight banks, ``ARB[0]`` at 1 and at 0. All 160 figures are 2.000
+       but one: eight banks at case seed 36 give 1.998, a listed miss (run
+       record "Release 1.3"). The free-entry test and its mutants in the
+       bank's unit testbench. Sign-off goals of all three configurations.
 
 Testbench cases from the model
 ==============================

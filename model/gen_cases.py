@@ -120,9 +120,6 @@ def design_banks(design=None):
 
 BANKS = design_banks()
 
-# Bank count of the released block, whose case files stay as they were released
-RELEASED_BANKS = BANKS
-
 
 class Case:
     """Ordered events of one testbench run, with the model run alongside."""
@@ -376,9 +373,17 @@ class Case:
 # Runs
 # =============================================================================
 
-def run_workload():
-    """Backlog in about half the banks drained at the egress rate."""
-    case = Case("workload", seed=11)
+def run_workload(name="workload", arbitration=None, seed=11):
+    """Backlog in about half the banks drained at the egress rate.
+
+    With arbitration given, ARB is written first: the same run under plain
+    round-robin (0). The seed orders each feed's words, which decides how the
+    releasing banks meet at the crossbar.
+    """
+    case = Case(name, seed=seed)
+    if arbitration is not None:
+        case.reg_write(ref.REG_ARB, arbitration)
+        case.reg_check(ref.REG_ARB)
     case.lane_mode(LANE_READY)
 
     # fill every bank, four banks on slot 1 and the rest on slot 2
@@ -1514,10 +1519,8 @@ def run_random(name, seed, lane, percent, desc_gap, comp_gap):
                 # words taken at the ports in different cycles can still reach
                 # the scoreboard in either order, or meet as a pair that is
                 # added port 0 first. The last word therefore goes on the port
-                # of the empty word. The files of the released bank count are
-                # kept as generated before, with this race left open.
-                if (parts[0] == 0 and position == len(parts) - 2
-                        and BANKS != RELEASED_BANKS):
+                # of the empty word, at every bank count.
+                if parts[0] == 0 and position == len(parts) - 2:
                     port = first_port
                 index = case.comp(port, slot, gen, coll, part,
                                   sync=1 if position == 0 and parts[0] == 0 else 0,
@@ -1541,13 +1544,22 @@ def main():
         BANKS = design_banks(sys.argv[2])
     print(f"{BANKS} banks")
     os.makedirs(directory, exist_ok=True)
+
+    # workload cases only, at case seeds 1 to N, for the release-rate sweep
+    if len(sys.argv) > 3:
+        for seed in range(1, int(sys.argv[3]) + 1):
+            for name, arbitration in (("workload", None), ("workload_rr", 0)):
+                run_workload(f"{name}_s{seed}", arbitration, seed).write(directory)
+        print(f"workload and workload_rr at case seeds 1 to {sys.argv[3]}")
+        return
     capacity = run_capacity()
     cases = [run_workload(), run_latency(), run_reuse(), capacity,
              run_collide(capacity.stack_fills), run_backpressure(), run_reset(), run_ring(),
              run_errors(),
              run_random("random1", 101, LANE_RANDOM, 70, 10, 20),
              run_random("random2", 102, LANE_PATTERN, 0, 40, 0),
-             run_random("random3", 103, LANE_RANDOM, 35, 0, 50)]
+             run_random("random3", 103, LANE_RANDOM, 35, 0, 50),
+             run_workload("workload_rr", arbitration=0)]
     for case in cases:
         if case.name != "errors" and case.model.err:
             raise SystemExit(f"{case.name}: unexpected error flags {case.model.err:#x}")
