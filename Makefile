@@ -74,7 +74,7 @@ include tools/tools.mk
 
 # ---------------------------------------------------------------- targets
 # SIGNOFF_CONFIGS is set with the sign-off targets below
-.PHONY: all unit cases-check model release derivative signoff-runs scan-shift-final xcheck-rtl metrics synth floorplan place cts route final gds final-image picture eco ir ir-cases shares-cases clock-cases check check-cases flow-cases route-cases early equivalence own-checks signoff flow image congestion clean FORCE
+.PHONY: all unit cases-check release-rate random-seeds model release derivative signoff-runs scan-shift-final xcheck-rtl metrics synth floorplan place cts route final gds final-image picture eco ir ir-cases shares-cases clock-cases check check-cases flow-cases route-cases early equivalence own-checks signoff flow image congestion clean FORCE
 all: flow
 
 synth:     $(BUILD)/syn/$(DESIGN_TOP).v
@@ -324,6 +324,15 @@ $(BUILD)/equivalence/pass: $(BUILD)/place/6_stitch.odb
 unit:
 	scripts/unit_tests.sh
 
+# ---------------------------------------------------------------- testbench seeds
+# The workload case at testbench seeds 1 to 40, six and eight banks, ARB[0] at
+# 1 and at 0, each figure at least 2.000; the random cases at seeds 1 to 41
+release-rate:
+	tests/run_seeds.sh rate
+
+random-seeds:
+	tests/run_seeds.sh random
+
 # ---------------------------------------------------------------- case files
 # The committed cases of both bank counts against the generator, then a copy
 # with one changed word, which the check must refuse
@@ -381,9 +390,11 @@ signoff-runs:
 	    tail -1 $(BUILD)/signoff_$$name.mem; \
 	done
 
-# The release: both whole runs under the release bars, where nothing may be open
+# The release: both whole runs under the release bars, where nothing may be open.
+# RELEASE_FLAGS=--record also writes their figures to runs/signoff.csv.
+RELEASE_FLAGS ?=
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS='--release $(RELEASE_FLAGS)'
 
 # ---------------------------------------------------------------- derivative
 # The eight-bank derivative from a clean checkout to GDS, ECO included, in

@@ -29,10 +29,13 @@ ci-function:
 	@touch $(BUILD)/ci/function.pass
 
 # ---------------------------------------------------------------- unit testbenches
+# make release-rate is left out, since one of its seeds is a listed miss
+# (tests/KNOWN_FAILURES.rst)
 ci-unit:
 	@mkdir -p $(BUILD)/ci
 	scripts/unit_tests.sh
 	$(MAKE) --no-print-directory cases-check
+	$(MAKE) --no-print-directory random-seeds
 	@touch $(BUILD)/ci/unit.pass
 
 # ---------------------------------------------------------------- layout through global placement
