@@ -453,6 +453,82 @@ module tb_bank;
     run_until_idle(1000);
   endtask
 
+  // Freed entries pile up while the walk and the appends hold the descriptor port
+  task automatic test_free_bound();
+    int places;
+    int releases;
+    int accepts;
+    int start;
+    int window;
+    int round_start;
+    int round_released;
+    int round_entries;
+
+    places            = $bits(dut.u_free.queue_valid);
+    free_max_reserve  = 0;
+    free_max_pending  = 0;
+    free_deliveries   = 0;
+    free_five_waiting = 0;
+    free_six_waiting  = 0;
+    free_spills       = 0;
+    free_pops         = 0;
+
+    // four stacks fill the bank
+    for (int i = 0; i < ENTRIES; i++) offer(170 + i % 4);
+    run_until_idle_appends(2000);
+    check(free_count == 0, "bank full before the free queue test");
+
+    // two ready chunks to one waiting chunk at the full append rate, stacks woken
+    for (int i = 0; i < 400; i++) offer(i % 3 == 2 ? 174 + i % 2 : -1);
+    for (int s = 0; s < 4; s++) wake_at(cycle, 170 + s);
+    releases   = pops_total;
+    accepts    = accepts_total;
+    start      = cycle;
+    free_watch = 1'b1;
+    while (offer_slot.size() != 0 && cycle < start + 1600) tick();
+    free_watch = 1'b0;
+    window     = cycle - start;
+    releases   = pops_total - releases;
+    accepts    = accepts_total - accepts;
+
+    // remaining stacks
+    wake_at(cycle, 174);
+    wake_at(cycle, 175);
+    run_until_idle(4000);
+
+    $display("FIGURE free_bound cycles=%0d releases=%0d accepts=%0d spills=%0d pops=%0d",
+             window, releases, accepts, free_spills, free_pops);
+    $display("FIGURE free_bound max_reserve=%0d max_free_pending=%0d places=%0d",
+             free_max_reserve, free_max_pending, places);
+    $display("FIGURE free_bound deliveries=%0d five_waiting=%0d six_waiting=%0d",
+             free_deliveries, free_five_waiting, free_six_waiting);
+
+    check(releases >= accepts + 60, $sformatf("releases %0d do not outpace accepts %0d", releases, accepts));
+    check(free_spills > 0 && free_pops > 0, "no spill or no free-list pop under load");
+    check(free_max_reserve <= places,
+          $sformatf("largest reserve %0d exceeds the %0d places of the free queue", free_max_reserve, places));
+    check(free_max_reserve >= places - 1,
+          $sformatf("largest reserve %0d stays below the free queue bound %0d", free_max_reserve, places));
+    // Seven places allow a delivery while six entries wait only with the release queue empty
+    // and no read in flight, and six places never, so this count is near zero below eight.
+    check(free_six_waiting >= 250,
+          $sformatf("only %0d deliveries started with six or more free entries waiting", free_six_waiting));
+
+    // every entry handed out and released once more
+    round_start    = cycle;
+    round_released = released;
+    for (int i = 0; i < ENTRIES; i++) offer(176);
+    run_until_idle_appends(2000);
+    check(free_count == 0, "bank not full again after the free queue test");
+    wake_at(cycle, 176);
+    run_until_idle(2000);
+    round_entries = 0;
+    for (int e = 0; e < ENTRIES; e++) round_entries += int'(entry_freed[e] >= round_start);
+    check(released - round_released == ENTRIES && round_entries == ENTRIES,
+          $sformatf("%0d chunks released on %0d distinct entries, expected %0d on %0d",
+                    released - round_released, round_entries, ENTRIES, ENTRIES));
+  endtask
+
   // Random traffic under the host rules
   task automatic test_random(int length);
     int active [8];
@@ -527,6 +603,48 @@ module tb_bank;
     end
   end
 
+  // ---------------------------------------------------------------- free queue monitor
+  bit free_watch;
+  int free_max_reserve;
+  int free_max_pending;
+  int free_deliveries;
+  int free_five_waiting;
+  int free_six_waiting;
+  int free_spills;
+  int free_pops;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      int places;
+      int held;
+      int writes;
+      bit delivery;
+
+      places = $bits(dut.u_free.queue_valid);
+      held   = $countones(dut.u_free.queue_valid);
+      writes = int'(dut.u_free.keep_freed) + int'(dut.u_free.pop_valid);
+      check(held + writes <= places,
+            $sformatf("free queue overflow, %0d written with %0d of %0d places held", writes, held, places));
+
+      // An entry written over in a full queue leaves free_count above the entries left to hand out
+      check(int'(free_count) == held + int'(dut.u_free.freed_valid) + int'(dut.u_free.pop_valid)
+                                + int'(dut.u_free.list_count) + ENTRIES - int'(dut.u_free.never_used),
+            $sformatf("free entry lost, free count %0d against %0d held, %0d listed, %0d never used",
+                      free_count, held, dut.u_free.list_count, ENTRIES - int'(dut.u_free.never_used)));
+
+      if (free_watch) begin
+        delivery = dut.head_read || dut.ready_read || dut.walk_read || dut.tail_move;
+        if (int'(dut.reserve) > free_max_reserve) free_max_reserve = int'(dut.reserve);
+        if (int'(dut.free_pending) > free_max_pending) free_max_pending = int'(dut.free_pending);
+        free_deliveries   += int'(delivery);
+        free_five_waiting += int'(delivery && (dut.free_pending >= 4'd5));
+        free_six_waiting  += int'(delivery && (dut.free_pending >= 4'd6));
+        free_spills       += int'(dut.spill);
+        free_pops         += int'(dut.pop_issue);
+      end
+    end
+  end
+
   // ---------------------------------------------------------------- main
   string test_name;
   int    seed;
@@ -554,7 +672,8 @@ module tb_bank;
     if (test_name == "all" || test_name == "case1")         begin test_case1();            reset_bank(); end
     if (test_name == "all" || test_name == "case3")         begin test_case3();            reset_bank(); end
     if (test_name == "all" || test_name == "release_rate")  begin test_release_rate();     reset_bank(); end
-    if (test_name == "all" || test_name == "random")        begin test_random(20000); end
+    if (test_name == "all" || test_name == "random")        begin test_random(20000);      reset_bank(); end
+    if (test_name == "all" || test_name == "free_bound")    begin test_free_bound(); end
 
     $display("COVER case3=%0d", cover_case3);
     $display("COVER held_write=%0d held_bypass=%0d case1=%0d fast_take=%0d scan_take=%0d spill=%0d pop=%0d tail_move=%0d two_wakes=%0d",
