@@ -59,10 +59,43 @@ proc route_violations {path} {
     }
     return $count
 }
+# A pass that leaves as many violations as the one before is stuck on them, so
+# the nets that the report names lose their wires and are routed again from
+# their guides
+proc violation_nets {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set names {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        if {[lsearch -exact $names $name] < 0} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+set previous -1
 for {set pass 1} {$pass <= $route_extra_passes} {incr pass} {
     set violations [route_violations $build/route/reports/drc.rpt]
     if {!$violations} break
     puts "route: $violations violations, further pass $pass"
+    if {$violations >= $previous && $previous >= 0} {
+        set ripped 0
+        foreach name [violation_nets $build/route/reports/drc.rpt] {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr ripped
+            }
+        }
+        if {!$ripped} {
+            error "route: pass $pass is stuck and the report names no signal net to route again"
+        }
+        puts "route: $ripped nets routed again from their guides"
+    }
+    set previous $violations
     detailed_route -output_drc $build/route/reports/drc.rpt \
         -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 }
