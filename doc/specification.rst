@@ -491,7 +491,11 @@ the layout settings and no longer follows the synthesized area, so a later
 change of the cell area shows as utilization. An RTL change after the freeze
 needs a reason from a report, a review or a failing test.
 
-The RTL was frozen at commit 31f40d1.
+The RTL was frozen at commit 31f40d1. Release 1.3 changes it once, for a
+failing goal: the free queue of each bank has ten places in place of six
+(design review, DR-41). The six-bank synthesis then has 97,138 cells, and
+the starting utilization of the fixed outline rises from 56.1% to 56.5%,
+within the one point that the floorplan check allows for it.
 
 The plan's size of about 50,000 cells was an estimate made before any
 synthesis, and the frozen design has 94,782 standard cells after synthesis,

@@ -62,8 +62,13 @@ close $netlist
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set start_utilization [expr {$start_area / $core_area}]
 set faults {}
-if {abs($start_utilization - $utilization) > 0.005} {
-    lappend faults [format "%.3f at the start, target %.2f" $start_utilization $utilization]
+# The outline stays fixed after the freeze, so an RTL change made later for a
+# failing goal shows as a higher starting utilization, and one point of it is
+# allowed (specification, section RTL freeze and outline)
+set utilization_high [expr {$utilization + 0.015}]
+if {$start_utilization < $utilization - 0.005 || $start_utilization > $utilization_high} {
+    lappend faults [format "%.3f at the start, target %.2f, at most %.3f with the fixed outline" \
+        $start_utilization $utilization $utilization_high]
 }
 set ratio [expr {double([$core dx]) / [$core dy]}]
 if {abs($ratio - $aspect_ratio) > 0.02} {
