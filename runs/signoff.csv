@@ -1,36 +1,36 @@
 name,figure,value
 divot_cxs,bench_releases_per_cycle,2
 divot_cxs,bench_wakeup_cycles,8
-divot_cxs,cell_area_um2,15866.6
+divot_cxs,cell_area_um2,16131.3
 divot_cxs,core_area_um2,43131.6
 divot_cxs,die_area_um2,44425.8
 divot_cxs,die_aspect,2
-divot_cxs,excepted_endpoints,52157
+divot_cxs,excepted_endpoints,52253
 divot_cxs,exceptions,19
-divot_cxs,hold_slack_ns,0.00789
+divot_cxs,hold_slack_ns,0.007157
 divot_cxs,max_delays_ns,1.1
 divot_cxs,period_ns,1.111
-divot_cxs,power_mw,109.847
-divot_cxs,setup_slack_ns,0.175212
-divot_cxs,synth_cells,95645
-divot_cxs,timed_endpoints,75562
-divot_cxs,wire_length_um,924924
+divot_cxs,power_mw,109.928
+divot_cxs,setup_slack_ns,0.154118
+divot_cxs,synth_cells,97124
+divot_cxs,timed_endpoints,76426
+divot_cxs,wire_length_um,937795
 divot_cxs_1ghz,bench_releases_per_cycle,2
 divot_cxs_1ghz,bench_wakeup_cycles,8
-divot_cxs_1ghz,cell_area_um2,15866.6
+divot_cxs_1ghz,cell_area_um2,16131.3
 divot_cxs_1ghz,core_area_um2,43131.6
 divot_cxs_1ghz,die_area_um2,44425.8
 divot_cxs_1ghz,die_aspect,2
-divot_cxs_1ghz,excepted_endpoints,52157
+divot_cxs_1ghz,excepted_endpoints,52253
 divot_cxs_1ghz,exceptions,19
-divot_cxs_1ghz,hold_slack_ns,0.00789
+divot_cxs_1ghz,hold_slack_ns,0.007157
 divot_cxs_1ghz,max_delays_ns,1
 divot_cxs_1ghz,period_ns,1
-divot_cxs_1ghz,power_mw,121.474
-divot_cxs_1ghz,setup_slack_ns,0.064212
-divot_cxs_1ghz,synth_cells,95645
-divot_cxs_1ghz,timed_endpoints,75562
-divot_cxs_1ghz,wire_length_um,924924
+divot_cxs_1ghz,power_mw,121.575
+divot_cxs_1ghz,setup_slack_ns,0.043118
+divot_cxs_1ghz,synth_cells,97124
+divot_cxs_1ghz,timed_endpoints,76426
+divot_cxs_1ghz,wire_length_um,937795
 divot_cxs_b8,bench_releases_per_cycle,1.998
 divot_cxs_b8,bench_wakeup_cycles,8
 divot_cxs_b8,cell_area_um2,20413.3
