@@ -301,10 +301,12 @@ south    test_mode     M5     1      27.372 to 27.372
 =======  ============  =====  =====  ======================
 
 The derivative's supply straps are those of the block, M9 at a 7.2 um pitch
-over the whole die. Its hand-off views are written as the block's are, but
-their read-back check fails at one input (``m_cmd1_tready``, whose hold arc
-in the Liberty model lies 5.1 ps below the block's own hold slack at SS and
-2.6 ps at FF, because the model writer takes the faster delay of two gate
-inputs that it treats as switching together), so they are not part of this
-release (run record "Eight-bank
-derivative", section 7). The model errs on the safe side for hold.
+over the whole die. Its hand-off views are written as the block's are, one
+timing session a corner, and from release 1.3 on they are part of the
+release: their read-back check passes at SS and FF. In release 1.2 the check
+failed at ``m_cmd1_tready``, whose hold arc lay 5.1 ps below the block's own
+hold slack at SS, because the model writer took the faster delay of two gate
+inputs that it treated as switching together (run record "Eight-bank
+derivative", section 7). With the netlist of release 1.3 the check, at its
+1 ps tolerance, passes at that port too; the gates on the port's path were
+not compared with those of release 1.2.
