@@ -10,6 +10,83 @@ DIVOT-CXS release notes
 .. sectnum::
    :suffix: .
 
+Release 1.3
+===========
+
+Release 1.3 changes the RTL once, for a failing goal: the free queue of each
+bank has ten places in place of six, at both bank counts (DR-41). Under
+priority arbitration, the reset mode, a bank that the crossbar passed over
+could read ahead into only one place of its release queue while its free
+queue waited at the spill threshold, and the other banks, whose descriptor
+ports are fully used at two releases a cycle, could not make up its share.
+The eight-bank workload gave 1.998 releases a cycle, and both bank counts
+fell below 2.000 at other case seeds. Both levels were synthesized and laid
+out again in their fixed outlines, the released block at 1.0 ns for both
+grades as in release 1.1.
+
+The following table compares the figures of the released block with those
+of release 1.1. Slack, power, wire length and cells are sign-off's, the clock
+figures come from the clock report and the shares from ``make final``.
+
+==============================  ===================  ===================
+Figure                          Release 1.1          Release 1.3
+==============================  ===================  ===================
+Cells after synthesis           95,645               97,124
+Starting utilization            56.1%                56.5%
+Setup slack, SS, 0.9 GHz        +175.2 ps            +154.1 ps
+Setup slack, SS, 1.0 GHz        +64.2 ps             +43.1 ps
+Hold slack, FF and SS           +7.9 ps, +24.2 ps    +7.2 ps, +20.6 ps
+Hold buffers                    3.39% (6,350 cells)  3.58% (6,874 cells)
+SLVT share                      2.85% (3,120 cells)  1.74% (1,950 cells)
+Wire length                     924,924 um           937,795 um
+Power, workload, 0.9 GHz (est.) 109.8 mW             109.9 mW
+Power, workload, 1.0 GHz (est.) 121.5 mW             121.6 mW
+Insertion delay, SS and FF      186.1 ps, 113.3 ps   192.5 ps, 117.0 ps
+Skew, SS and FF                 43.2 ps, 30.5 ps     38.9 ps, 24.6 ps
+Release rate, committed case    2.000                2.000
+==============================  ===================  ===================
+
+The setup slack is 21 ps lower at both grades. The worst path is now the
+scoreboard's count update (``u_scoreboard.g_update[0].u_update``, 880 ps of
+logic at 1.0 GHz), whose RTL did not change. The new netlist placed its
+launching register on a clock leaf 45 ps later than its capturing register.
+Insertion delay and hold buffers grew with the placement and the 216 more
+flip-flops. Each figure stays within its target.
+
+What changed:
+
+* ``FREE_QUEUE`` in ``rtl/cxs_bank.sv`` is 10. The unit testbench of the bank
+  drives the free-entry bound at that depth and catches three mutants of the
+  bound and the depth.
+* ``make release-rate`` runs the workload case at case seeds 1 to 40, at six
+  and eight banks, with ``ARB[0]`` at 1 and at 0 (case ``workload_rr``), and
+  fails below 2.000. ``make random-seeds`` runs the random cases at
+  testbench seeds 1 to 41 and is part of CI.
+* The six-bank random cases send the finishing completion word of a use on
+  the port of its empty word, as the eight-bank cases did, which removes
+  the race of DR-40 from them.
+* The floorplan check allows the starting utilization to rise one point
+  above 56% in the fixed outline, and a new failing case holds that bound.
+* The routing stage rips up the nets of a pass that left as many violations
+  as the one before. The rebuilt block needed it once, for three M6 shorts.
+* The derivative's locked limits carry its die area goal, at most
+  57,685 um2, which its outline of 339.66 x 169.83 um meets. Its starting
+  utilization is 56.4%.
+* The derivative's hand-off views pass their read-back check and are part
+  of the release.
+
+Open items of release 1.3:
+
+* The release-rate sweep misses at eight banks and case seed 36 (1.998), a
+  row of its own in ``signoff/pending`` and in ``tests/KNOWN_FAILURES.rst``.
+  At case seeds 1 to 200, 8 of 400 runs under priority arbitration miss by
+  one or two releases, against 102 with six places. The descriptor ports of
+  the four releasing banks are the limit. Six release-queue places would
+  remove nearly all of them, but take the six-bank synthesis to 102,272
+  cells, over its ceiling of 100,000.
+* The other open items of release 1.2 that this release does not close,
+  listed in the README.
+
 Release 1.2
 ===========
 
