@@ -31,6 +31,7 @@ Record                      Stage reached  WNS     TNS  Hold    Overflow  DRC  A
 ``speed_grade_1ghz.rst``    sign-off       +0.064  0    +0.008  0         0    15,867 um2, 63%
 ``release_1_1.rst``         sign-off       +0.064  0    +0.008  0         0    15,867 um2, 63%
 ``divot_cxs_b8.rst``        sign-off       +0.073  0    +0.009  0         0    20,413 um2, 63%
+``release_1_3.rst``         sign-off       +0.043  0    +0.007  0         0    16,131 um2, 64%
 ==========================  =============  ======  ===  ======  ========  ===  ===============
 
 2 Conditions
