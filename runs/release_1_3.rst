@@ -310,11 +310,10 @@ and ``make release`` of d8e07e9 was started again from the same clean clone,
 with ``build/`` linked to the development build, alone on the machine. Its
 own checks passed as in sections 5 and 6. The 0.9 GHz run, ``signoff run
 signoff/divot_cxs.toml -j 4 --release``, gave the following lines, with its
-notes left out.
+notes and its lock line left out.
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  size         2 of 2 items passed, 42 s
