@@ -68,8 +68,11 @@ release 1.2 for six banks at seeds 3, 5, 7 and 8 are such case seeds.
 
 ``make release-rate`` (``tests/run_seeds.sh rate``) generates the workload
 case at case seeds 1 to 40 for six and eight banks, with ``ARB[0]`` left at 1
-and written to 0 (case ``workload_rr``), builds the testbench at both bank
-counts and fails on any figure below 2.000. The following table gives its
+and written to 0 (case ``workload_rr``), runs the top-level testbench in the
+simulator at both bank counts and fails on any figure below 2.000. Its 160
+figures were first taken with the testbench built in Verilator, and then
+with the project's simulator, which gave every figure again; the target uses
+the latter and takes about three minutes. The following table gives its
 figures on the RTL of this release, and in the last two columns those of the
 same sweep on a copy with six places (the RTL of release 1.1), where 26 of
 the 80 figures under priority arbitration were below 2.000.
@@ -135,14 +138,17 @@ empty word at six banks too, as it did at eight (DR-40). Only ``random1`` to
 holds every file of both bank counts to the generator. ``make random-seeds``
 (``tests/run_seeds.sh random``) runs the three cases at testbench seeds 1 to
 41 at six banks, where the testbench's random lane and input modes draw from
-the seed. Every one of the 123 runs passed on the RTL of this release. The
-same script on the case files of release 1.2 failed 17 runs, each with
-``ERR`` reading 0x0010 (``OVER``), for example:
+the seed. Every one of the 123 runs passed on the RTL of this release, in
+Verilator and in the project's simulator, which the target uses. The same
+script on the case files of release 1.2 failed 23 runs in the simulator (4
+of ``random1``, 19 of ``random3``) and 17 in Verilator, which orders the
+ports' words differently, each with ``ERR`` reading 0x0010 (``OVER``), for
+example:
 
 .. code-block:: text
 
-   seeds: 6 banks, random3 seed 37 FAIL: BENCH FAIL cycle 1399: register 03 reads 0010, expected 0000 (event 787)
-   seeds: 6 banks, random3 seed 38 FAIL: BENCH FAIL cycle 1467: register 03 reads 0010, expected 0000 (event 787)
+   seeds: 6 banks, random1 seed 2 FAIL: BENCH FAIL cycle 776: register 03 reads 0010, expected 0000 (event 712)
+   seeds: 6 banks, random1 seed 11 FAIL: BENCH FAIL cycle 773: register 03 reads 0010, expected 0000 (event 712)
 
 4 Unit testbench of the bank
 ============================

@@ -13,7 +13,7 @@
 # in it. Its case seed, which orders each feed's words, is varied instead, and
 # those cases are generated into the build folder. The random cases are the
 # committed ones, run with the testbench's +seed. RTL_DIR (default rtl) names
-# the RTL to build, so that the check can be run on a changed copy.
+# the RTL to simulate, so that the check can be run on a changed copy.
 
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -30,20 +30,18 @@ esac
 [ -f "$rtl/cxs_pkg.sv" ] || { echo "seeds: no RTL in $rtl"; exit 2; }
 mkdir -p "$out"
 
-# ---------------------------------------------------------------- build
-build() {
-  local banks=$1 dir=$out/b$1 sources=("$rtl/cxs_pkg.sv") file
-  for file in "$rtl"/*.sv; do
-    [ "$(basename "$file")" = cxs_pkg.sv ] || sources+=("$file")
-  done
-  sources+=(models/*.sv tb/divot_cxs_tb.sv)
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
-    "+define+CXS_BANKS=$banks" --top-module divot_cxs_tb -Mdir "$dir/obj" -o divot_cxs_tb \
-    "${sources[@]}" > "$dir.build.log" 2>&1 || { tail -n 20 "$dir.build.log"; exit 1; }
-}
+# ---------------------------------------------------------------- file lists
 for banks in $counts; do
   mkdir -p "$out/b$banks"
-  build "$banks"
+  {
+    echo "+define+CXS_BANKS=$banks"
+    echo "$rtl/cxs_pkg.sv"
+    for file in "$rtl"/*.sv; do
+      [ "$(basename "$file")" = cxs_pkg.sv ] || echo "$file"
+    done
+    ls models/*.sv
+    echo tb/divot_cxs_tb.sv
+  } > "$out/b$banks/files.f"
 done
 
 # ---------------------------------------------------------------- workload cases
@@ -69,7 +67,7 @@ run_set() {
     else
       run=(+test="$prefix$test" "+seed=$seed")
     fi
-    "$out/b$banks/obj/divot_cxs_tb" "${run[@]}" +period_ns=1.111 > "$log" 2>&1 || true
+    tools/sim.sh "$out/b$banks/files.f" divot_cxs_tb 1 "${run[@]}" +period_ns=1.111 > "$log" 2>&1 || true
     last=$(grep -v '^- ' "$log" | tail -n 1)
     if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
       echo "seeds: $label seed $seed FAIL: $(grep -m1 'BENCH FAIL\|%Error' "$log" || echo "$last")"
