@@ -361,3 +361,59 @@ there, since the clone stands outside the project's folder. In the project's
 own folder, ``signoff run signoff/NAME.toml --only lock`` passed (3 of 3)
 for ``divot_cxs``, ``divot_cxs_1ghz`` and ``divot_cxs_b8``.
 
+The 1.0 GHz run, ``signoff run signoff/divot_cxs_1ghz.toml -j 4 --release``,
+gave the following lines, with its notes and its lock line left out.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 55 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 73 s
+   PASS  design       14 of 14 items passed, 104 s
+   PASS  placement    4 of 4 items passed, 142 s
+   PASS  grid         7 of 7 items passed, 170 s
+   PASS  crossings    7 of 7 items passed, 223 s
+   PASS  equiv        6 of 6 items passed, 336 s
+   PASS  lvs          7 of 7 items passed, 590 s
+   PASS  coverage     3 of 3 items passed, 1096 s
+   PASS  bench        16 of 16 items passed, 1383 s
+   PASS  rtl          6 of 6 items passed, 1784 s
+   PASS  electrical   13 of 13 items passed, 1810 s
+   PASS  parasitics   3 of 3 items passed, 1814 s
+   PASS  slack        42 of 42 items passed, 1817 s
+   PASS  corners      11 of 11 items passed, 1817 s
+   PASS  gatesim      24 of 24 items passed, 1845 s
+   PASS  drc          3 of 3 items passed, 2317 s
+   PASS  mutants      2 of 2 items passed, 2573 s
+   PASS  macros       15 of 15 items passed, 3219 s
+   PASS  power        4 of 4 items passed, 3406 s
+   PASS  routing      6 of 6 items passed, 3522 s
+   PASS  ir           2 of 2 items passed, 3606 s
+   PASS  exceptions   3 of 3 items passed, 4168 s
+   PASS  constrained  19 of 19 items passed, 4169 s
+   PASS  sdc          23 of 23 items passed, 4169 s
+   PASS  goals        13 of 13 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS divot_cxs_1ghz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``make release`` exited 0 after 152 minutes (03:10 to 05:42): 7 minutes of
+flow and own checks, 73 for the 0.9 GHz run and 72 for the 1.0 GHz run. The
+1.0 GHz run reached 94.7 GB of memory and swap together (48.3 GB and 46.4
+GB), but CI ran from a clean clone beside it for 14 minutes, so that peak is
+no measure of the run alone.
+
+8 Not run or open
+=================
+
+* The derivative's record run stopped on the full disk, and neither it nor
+  the derivative's whole sign-off under the release bars has run on the
+  build of this release.
+* ``make release-rate`` fails at eight banks and case seed 36 (1.998), a
+  listed miss, and stays out of CI.
+* The 21 ps of setup slack lost on the scoreboard's count update was traced
+  to the clock tree's leaves and not repaired.
+* The reason why the derivative's views no longer miss at ``m_cmd1_tready``
+  was not traced.
