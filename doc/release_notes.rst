@@ -22,7 +22,11 @@ ports are fully used at two releases a cycle, could not make up its share.
 The eight-bank workload gave 1.998 releases a cycle, and both bank counts
 fell below 2.000 at other case seeds. Both levels were synthesized and laid
 out again in their fixed outlines, the released block at 1.0 ns for both
-grades as in release 1.1.
+grades as in release 1.1. ``make release`` from a clean checkout of commit
+d8e07e9 (the design of commit eb2aa7b) ended ``SIGNOFF PASS`` for
+``divot_cxs`` and ``divot_cxs_1ghz``, 28 checks passed each (run record
+"Release 1.3"). The derivative is built and passed its own checks, and its
+sign-off under the release bars has not run yet.
 
 The following table compares the figures of the released block with those
 of release 1.1. Slack, power, wire length and cells are sign-off's, the clock
