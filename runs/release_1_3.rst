@@ -408,9 +408,15 @@ no measure of the run alone.
 8 Not run or open
 =================
 
-* The derivative's record run stopped on the full disk, and neither it nor
-  the derivative's whole sign-off under the release bars has run on the
-  build of this release.
+* The derivative's whole sign-off under the release bars has not run on
+  the build of this release. Its record run, stopped once by the full disk,
+  was made again after ``make release``, alone on the machine, from a clean
+  clone of commit 60761cf (the same design): ``--record --only`` the same
+  nine checks, 9 passed in 51 minutes, goals included (die area 57,684.5
+  um2 against at most 57,685, release rate 2.000). Its figures, committed
+  to ``runs/signoff.csv``: 124,036 cells, setup slack +66.9 ps (+73.3 ps
+  in release 1.2), hold slack +8.4 ps, power 137.9 mW (est.), wire length
+  1,258,190 um.
 * ``make release-rate`` fails at eight banks and case seed 36 (1.998), a
   listed miss, and stays out of CI.
 * The 21 ps of setup slack lost on the scoreboard's count update was traced
