@@ -68,9 +68,9 @@ run_set() {
       run=(+test="$prefix$test" "+seed=$seed")
     fi
     tools/sim.sh "$out/b$banks/files.f" divot_cxs_tb 1 "${run[@]}" +period_ns=1.111 > "$log" 2>&1 || true
-    last=$(grep -v '^- ' "$log" | tail -n 1)
-    if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
-      echo "seeds: $label seed $seed FAIL: $(grep -m1 'BENCH FAIL\|%Error' "$log" || echo "$last")"
+    last=$(tail -n 1 "$log")
+    if [ "$last" != "BENCH PASS" ] || grep -qiE 'BENCH FAIL|error|assertion' "$log"; then
+      echo "seeds: $label seed $seed FAIL: $(grep -m1 -iE 'BENCH FAIL|error|assertion' "$log" || echo "$last")"
       failed=$((failed + 1))
       continue
     fi
