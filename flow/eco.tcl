@@ -26,6 +26,48 @@ foreach inst [$block getInsts] {
 # Each side is repaired only where it fails, since a repair also resizes
 # cells on paths that meet, and each of them costs a net routed again
 global_route -start_incremental
+
+# ---------------------------------------------------------------- port buffers
+# Placement gives every signal port a buffer, but its timing repair may take
+# one out again or rebuild it into the logic behind it, which leaves the port
+# on a logic cell (seen at two data inputs of the eight-bank derivative). Such
+# a port gets a buffer again here, placed at its pin as the first ones were.
+# A buffer or an inverter counts as the port's buffer. scan_en and test_mode
+# are held by case analysis and get their trees from design repair, as in
+# placement, so they are left alone. A clock port that reaches logic is not
+# mended here and stops the stage.
+set dbu [$block getDbUnitsPerMicron]
+set port_buffer_cell BUFx3_ASAP7_75t_SL   ;# the cell that placement's port buffers have
+set port_buffers 0
+set case_ports {scan_en test_mode}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in $case_ports} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set io [$bterm getIoType]
+    if {$io ni {INPUT OUTPUT}} continue
+    set logic {}
+    foreach iterm [$net getITerms] {
+        if {$io eq "OUTPUT" && ![$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+            lappend logic [$iterm getName]
+        }
+    }
+    if {$logic eq {}} continue
+    if {[$net getSigType] eq "CLOCK"} {
+        error "eco: clock port [$bterm getName] reaches logic with no buffer: $logic"
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+        -location [list $x $y] -buffer_name port_buffer -net_name port_net
+    puts "eco: port [$bterm getName] ($io) met [join $logic {, }] with no buffer: buffer added"
+    incr port_buffers
+}
+puts "eco: $port_buffers port buffers added"
+
 repair_design
 if {[sta::worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 0
