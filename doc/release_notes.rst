@@ -25,8 +25,12 @@ out again in their fixed outlines, the released block at 1.0 ns for both
 grades as in release 1.1. ``make release`` from a clean checkout of commit
 d8e07e9 (the design of commit eb2aa7b) ended ``SIGNOFF PASS`` for
 ``divot_cxs`` and ``divot_cxs_1ghz``, 28 checks passed each (run record
-"Release 1.3"). The derivative is built and passed its own checks, and its
-sign-off under the release bars has not run yet.
+"Release 1.3"). The derivative is built and passed its own checks. Its
+first sign-off under the release bars, from a clean checkout of d8e07e9,
+ended ``SIGNOFF FAIL`` on two input ports without a buffer and on that
+commit's older record; the ECO stage now mends such ports, and the run
+from a clean checkout of commit b1448c4 had not ended when these notes
+were written.
 
 The following table compares the figures of the released block with those
 of release 1.1. Slack, power, wire length and cells are sign-off's, the clock
@@ -78,6 +82,11 @@ What changed:
   utilization is 56.4%.
 * The derivative's hand-off views pass their read-back check and are part
   of the release.
+* The ECO stage gives a buffer back to any signal port that placement's
+  timing repair left on a logic cell. The derivative had two such data
+  inputs, ``s_desc_tdata[143]`` and ``s_desc_tdata[62]``, which sign-off's
+  electrical check refused. The six-bank block has none, and its final DEF
+  and GDS do not change.
 
 Open items of release 1.3:
 
@@ -88,6 +97,8 @@ Open items of release 1.3:
   the four releasing banks are the limit. Six release-queue places would
   remove nearly all of them, but take the six-bank synthesis to 102,272
   cells, over its ceiling of 100,000.
+* The derivative has no ``SIGNOFF PASS`` under the release bars yet (run
+  record "Release 1.3", section 7).
 * The other open items of release 1.2 that this release does not close,
   listed in the README.
 

@@ -405,11 +405,80 @@ flow and own checks, 73 for the 0.9 GHz run and 72 for the 1.0 GHz run. The
 GB), but CI ran from a clean clone beside it for 14 minutes, so that peak is
 no measure of the run alone.
 
+The derivative's whole sign-off under the release bars ran in a later
+session, on a new machine of the same kind (the build folder and 64 GB of
+swap made again; the same tool versions). ``make derivative
+SIGNOFF_FLAGS=--release`` from a clean clone of d8e07e9, the commit of the
+six-bank release, with ``build/`` in a new folder, built the derivative from
+synthesis to its hand-off views. Its figures were those of the development
+build of section 6 (124,054 cells after synthesis, hold buffers 3.57% or
+8,724 cells, SLVT 2.79%, insertion delay 207.2 ps and 126.5 ps, skew 37.9 ps
+and 26.7 ps) and every own check passed. The sign-off run ``signoff run
+signoff/divot_cxs_b8.toml -j 4 --release`` then failed two checks:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 5630 s
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: s_desc_tdata[143], s_desc_tdata[62]
+   FAIL  record       17 of 18 items passed, 0 s
+           fail excepted_endpoints: 67469, recorded as 67341 (within 0.02)
+   SIGNOFF FAIL divot_cxs_b8 (not signed off): 26 passed; failed: electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The other 26 checks passed, goals included. The run took 3 hours 11 minutes
+of sign-off, slowed by the builds of the cause below beside it, and memory
+and swap peaked at 81.2 GB together (48.3 GB and 33.2 GB).
+
+The record fails because d8e07e9 predates the derivative's record run: its
+``runs/signoff.csv`` still held release 1.2's count of excepted endpoints,
+and the renewed rows (commit ea52c55) hold 67,469.
+
+The electrical check had not run on this build before: the record run of
+section 8 left it out, and the six-bank block passed it. Both ports were
+buffered by the placement stage (``buffer_ports``), and the final DEF shows
+``s_desc_tdata[143]`` on pin A1 of an AOI22 gate and ``s_desc_tdata[62]`` on
+pin B2 of an AO32 gate. The databases of every stage from placement on show
+the same, so the placement stage's setup repair took the two buffers out: it
+removed 1,518 buffers there, and rebuilt the first port's buffer into the
+gate behind it (an instance named ``remap15854``). Every other signal port
+of both levels meets a buffer or an inverter; ``scan_en`` and ``test_mode``,
+held by case analysis, meet logic and are not refused.
+
+The ECO stage (``flow/eco.tcl``, commit 2575880) now gives such a port a
+buffer again, of the cell that placement's port buffers have, at the port's
+pin, before its repair. On the derivative it added two buffers, and the
+router took the four touched nets with no violation:
+
+.. code-block:: text
+
+   eco: port s_desc_tdata[143] (INPUT) met remap15854/A1 with no buffer: buffer added
+   eco: port s_desc_tdata[62] (INPUT) met _156848_/B2 with no buffer: buffer added
+   eco: 2 port buffers added
+   eco: 2 cells added, 0 resized, 0 moved, 0 removed, 4 nets to route again
+
+The clock report, the hold-buffer share and the views' read-back check gave
+the same figures as before; the SLVT share is 2.79% of 142,855 cells (3,986,
+two more). At six banks the stage finds no such port. The six-bank block was
+built on this machine with the new stage and with the stage of d8e07e9 on the
+same routed database: the ECO's DEF, the final DEF and the GDS are the same
+byte for byte (SHA-256 ``fa44ea47...`` for the DEFs, ``6dd0e242...`` for
+the GDS), and the clock report and shares give the figures of section 5. The
+six-bank release of d8e07e9 therefore stands for commit 2575880 and later,
+though it was not run again there.
+
+The derivative's release run was then made again from a clean clone of
+commit b1448c4, with ``build/`` linked to the development build of the new
+ECO stage, alone on the machine but for one CI run at its start.
+
+That run started at 11:59 and had passed 11 checks, none failed, when this
+record was written (gatesim at 3,819 s); its verdict is not given here.
+
 8 Not run or open
 =================
 
-* The derivative's whole sign-off under the release bars has not run on
-  the build of this release. Its record run, stopped once by the full disk,
+* The derivative has no ``SIGNOFF PASS`` under the release bars yet. Its
+  first release run (d8e07e9) failed on two port buffers and on the record
+  of that commit, and its second (b1448c4) had not ended when this record
+  was written. Its record run, stopped once by the full disk,
   was made again after ``make release``, alone on the machine, from a clean
   clone of commit 60761cf (the same design): ``--record --only`` the same
   nine checks, 9 passed in 51 minutes, goals included (die area 57,684.5
