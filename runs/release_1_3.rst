@@ -469,8 +469,9 @@ The derivative's release run was then made again from a clean clone of
 commit b1448c4, with ``build/`` linked to the development build of the new
 ECO stage, alone on the machine but for one CI run at its start.
 
-That run started at 11:59 and had passed 11 checks, none failed, when this
-record was written (gatesim at 3,819 s); its verdict is not given here.
+That run started at 11:59 and had passed 19 checks, none failed, when this
+record was written, electrical among them (13 of 13 items, at 6,665 s); its
+verdict is not given here.
 
 8 Not run or open
 =================
