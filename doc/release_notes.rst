@@ -28,9 +28,11 @@ d8e07e9 (the design of commit eb2aa7b) ended ``SIGNOFF PASS`` for
 "Release 1.3"). The derivative is built and passed its own checks. Its
 first sign-off under the release bars, from a clean checkout of d8e07e9,
 ended ``SIGNOFF FAIL`` on two input ports without a buffer and on that
-commit's older record; the ECO stage now mends such ports, and the run
-from a clean checkout of commit b1448c4 had not ended when these notes
-were written.
+commit's older record. The ECO stage now mends such ports, and the run
+from a clean checkout of commit b1448c4 ended ``SIGNOFF PASS divot_cxs_b8``,
+28 checks passed, with the release rate at 2.000 (1.998 in release 1.2),
+setup slack +66.9 ps (+73.3 ps), hold slack +8.4 ps (+8.7 ps) and 124,036
+cells (121,856).
 
 The following table compares the figures of the released block with those
 of release 1.1. Slack, power, wire length and cells are sign-off's, the clock
@@ -97,8 +99,6 @@ Open items of release 1.3:
   the four releasing banks are the limit. Six release-queue places would
   remove nearly all of them, but take the six-bank synthesis to 102,272
   cells, over its ceiling of 100,000.
-* The derivative has no ``SIGNOFF PASS`` under the release bars yet (run
-  record "Release 1.3", section 7).
 * The other open items of release 1.2 that this release does not close,
   listed in the README.
 

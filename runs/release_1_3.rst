@@ -469,17 +469,58 @@ The derivative's release run was then made again from a clean clone of
 commit b1448c4, with ``build/`` linked to the development build of the new
 ECO stage, alone on the machine but for one CI run at its start.
 
-That run started at 11:59 and had passed 19 checks, none failed, when this
-record was written, electrical among them (13 of 13 items, at 6,665 s); its
-verdict is not given here.
+Its own checks passed with the figures above, and the sign-off run gave the
+following lines, with its notes and its lock line left out.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 75 s
+   PASS  size         2 of 2 items passed, 89 s
+   PASS  structure    7 of 7 items passed, 139 s
+   PASS  bench        16 of 16 items passed, 230 s
+   PASS  coverage     3 of 3 items passed, 232 s
+   PASS  equiv        6 of 6 items passed, 512 s
+   PASS  crossings    7 of 7 items passed, 526 s
+   PASS  lvs          7 of 7 items passed, 1506 s
+   PASS  grid         7 of 7 items passed, 3223 s
+   PASS  gatesim      24 of 24 items passed, 3819 s
+   PASS  rtl          6 of 6 items passed, 4442 s
+   PASS  drc          3 of 3 items passed, 5425 s
+   PASS  mutants      2 of 2 items passed, 5726 s
+   PASS  power        4 of 4 items passed, 5840 s
+   PASS  placement    4 of 4 items passed, 5847 s
+   PASS  electrical   13 of 13 items passed, 6665 s
+   PASS  parasitics   3 of 3 items passed, 6676 s
+   PASS  slack        42 of 42 items passed, 6686 s
+   PASS  corners      11 of 11 items passed, 6686 s
+   PASS  ir           2 of 2 items passed, 9408 s
+   PASS  macros       15 of 15 items passed, 9644 s
+   PASS  exceptions   3 of 3 items passed, 12132 s
+   PASS  constrained  19 of 19 items passed, 12134 s
+   PASS  clocks       16 of 16 items passed, 12134 s
+   PASS  sdc          23 of 23 items passed, 12135 s
+   PASS  routing      6 of 6 items passed, 12724 s
+   PASS  goals        14 of 14 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS divot_cxs_b8: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``make derivative`` exited 0 at 15:38, after 3 hours 39 minutes. Memory and
+swap peaked at 83.9 GB together (48.3 GB and 35.6 GB), with CI from a clean
+clone beside the run for its first 25 minutes. In the project's own folder
+``signoff run signoff/divot_cxs_b8.toml --only lock`` passed. The run's
+figures: setup slack +66.9 ps at SS, hold slack +8.4 ps at FF and +25.3 ps
+at SS, shift setup slack +289.9 ps, IR drop 1.57%, power 137.9 mW (est.),
+124,036 cells, wire length 1,258,194 um, utilization 63.3%, release rate
+2.000. Sign-off's clock figures are 267.6 ps (SS) and 174.5 ps (FF) of
+insertion delay and 53.2 ps of skew (31.2 ps in release 1.2; not traced).
 
 8 Not run or open
 =================
 
-* The derivative has no ``SIGNOFF PASS`` under the release bars yet. Its
-  first release run (d8e07e9) failed on two port buffers and on the record
-  of that commit, and its second (b1448c4) had not ended when this record
-  was written. Its record run, stopped once by the full disk,
+* The release runs do not build one commit: the six-bank block's ran at
+  d8e07e9 and the derivative's passing run at b1448c4. The six-bank build
+  of the later commits is the same byte for byte (section 7), but its
+  release run was not repeated there. The derivative's record run, stopped once by the full disk,
   was made again after ``make release``, alone on the machine, from a clean
   clone of commit 60761cf (the same design): ``--record --only`` the same
   nine checks, 9 passed in 51 minutes, goals included (die area 57,684.5
