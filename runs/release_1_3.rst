@@ -528,6 +528,12 @@ insertion delay and 53.2 ps of skew (31.2 ps in release 1.2; not traced).
   to ``runs/signoff.csv``: 124,036 cells, setup slack +66.9 ps (+73.3 ps
   in release 1.2), hold slack +8.4 ps, power 137.9 mW (est.), wire length
   1,258,190 um.
+* The ECO's port-buffer step was seen to act only on the derivative's two
+  input ports. Its stop on a clock port and its branch for output ports
+  have not run on any input, and no failing case holds them. The mend is
+  downstream of its cause: placement's repair still removes port buffers,
+  and was left unchanged, since a change there would move both signed-off
+  layouts.
 * ``make release-rate`` fails at eight banks and case seed 36 (1.998), a
   listed miss, and stays out of CI.
 * The 21 ps of setup slack lost on the scoreboard's count update was traced
