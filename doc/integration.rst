@@ -130,15 +130,17 @@ Resets and sequencing
 Each clock domain has its own active-low reset, asserted asynchronously and
 released inside the block through a two-flop synchronizer. Every other
 register resets synchronously, so each reset must stay low for at least four
-cycles of its own clock while that clock runs. The two resets may be asserted
-and released in any order, and each may be used alone:
+cycles of its own clock while that clock runs. A core reset must also be low
+across at least two rising edges of ``ring_clk``, since the ring node sees it
+only from the third. The two resets may be asserted and released in any
+order, and each may be used alone:
 
 * A core reset (``rst_n``) alone loses every chunk, count and command in the
   block, so the queue engine and the receive pipeline must restart their
   streams with it, and the first arm of each slot may then carry either
-  generation. The ring node refuses requests from the second ``ring_clk``
-  edge after ``rst_n`` falls until about six ``ring_clk`` cycles after the
-  core leaves reset. Registers read after it return their reset values.
+  generation. The ring node refuses requests for a few ``ring_clk`` cycles
+  around it, in the window that the interface document gives (section 8).
+  Registers read after it return their reset values.
 * A ring reset (``ring_rst_n``) alone drives ``ring_out`` to idle as soon as
   the pin falls and clears the ring node, and the core keeps running. The ring
   master must keep the ring idle for at least four ``ring_clk`` cycles after

@@ -209,7 +209,8 @@ Command lanes
 
 Each command is one chunk released. Its 128 bits are laid out as in the
 following table. ``m_cmd*_tlast`` equals bit 113 while ``m_cmd*_tvalid`` is
-high, and is 0 while it is low.
+high, and is 0 while it is low, except from the fall of ``rst_n`` to the next
+rising edge of ``clk``.
 
 =========  ========  ===================================================
 Bits       Field     Meaning
@@ -292,7 +293,9 @@ own in a bank with no other work, the lane is empty with ``tready`` high, and
 ``CTRL[1]`` is 1. The testbench reports it as ``FIGURE wakeup_cycles``.
 
 The block sustains two commands per cycle, one on each lane, with both
-``tready`` inputs high and ready chunks in at least four banks. The testbench
+``tready`` inputs high and ready chunks in at least four banks. The rate is
+measured from the first command to the last cycle in which at least four banks
+still hold ready chunks. The testbench
 reports the rate of a sustained workload as ``FIGURE releases_per_cycle``,
 which must be at least 2.0.
 
@@ -328,8 +331,9 @@ outcome that follows.
      - A slot is armed again only after its current use is done and its
        wakeup has reached the banks. The host knows this once a command for a
        chunk that waits on the use has been transferred, or once a
-       ``CNT_WAKE`` read issued after the last completion of the use shows
-       its wakeup.
+       ``CNT_WAKE`` read, sent after the last completion of the use with no
+       other completion taken until its response, counts every use completed
+       since the last core reset.
      - ``REARM``, ``GEN``
      - An arm before done is dropped (``REARM``), and an arm with the same
        generation is dropped (``GEN``). An arm that reaches the scoreboard
@@ -397,11 +401,13 @@ testbench must accept every order.
        port 1. A use gives one wakeup, within the 9-cycle bound.
    * - Two completions for one slot in consecutive cycles
      - Each sees the counts left by the one before. The order in which the
-       scoreboard takes the two ports is free, and for completions that keep
-       the rules every order gives the same counts, wakeups and flags.
+       scoreboard takes the two ports is free. For completions that keep the
+       rules, carry the armed collective and count at least one chunk, every
+       order gives the same counts, wakeups and flags.
    * - An arm and a completion for one slot in one cycle
      - They are applied one after the other, never merged, in a free order.
-       For completions that keep H5 both orders give the same result.
+       For completions that keep the rules, carry the armed collective and
+       count at least one chunk, both orders give the same result.
    * - An arm that is done at once, in the cycle in which a completion
        finishes a slot of the other register file (slot bit 0 differs)
      - Both wakeups are broadcast in the same cycle.
@@ -430,7 +436,8 @@ testbench must accept every order.
        command is lost or sent twice, whatever the ``tready`` pattern, and
        each lane sends one command a cycle again once its ``tready`` is high.
    * - ``CTRL[1]`` cleared while the lanes hold commands
-     - Commands already in a lane still leave. No new command enters a lane.
+     - Commands in a lane at the access edge still leave. No command enters
+       a lane after it.
    * - An error event in the cycle of a write of 1 to its ``ERR`` bit
      - The flag stays set.
    * - Two events for one counter in one cycle
@@ -467,10 +474,10 @@ pin rises.
      - 0 (idle) as soon as ``ring_rst_n`` falls and until the node leaves
        reset. Words on ``ring_in`` during that time are lost.
    * - Ring requests for this node
-     - Refused from the second ``ring_clk`` edge after ``rst_n`` falls at
-       the latest. Refused up to the fourth edge after ``rst_n`` rises, and
-       accepted again from the sixth edge at the latest. A request that is
-       pending when the core reset is seen ends without replay, and the
+     - Refused from the third ``ring_clk`` edge after ``rst_n`` falls.
+       Refused up to the fourth edge after ``rst_n`` rises, and accepted
+       again from the sixth edge at the latest. A request that has not
+       completed when the core reset is seen ends without replay, and the
        read-data register becomes invalid.
      - A pending request ends. A write that was pending may or may not have
        been done, and the read-data register becomes invalid.
@@ -537,8 +544,11 @@ Outcomes
 
 A request for this node is answered as shown in the following table, where the
 first matching row applies. A request is pending from its acceptance until the
-core has acknowledged it and the acknowledge has gone low again, which takes
-about 8 ``ring_clk`` cycles while ``clk`` runs.
+core has acknowledged it and the acknowledge has gone low again, which takes at
+most 10 ``ring_clk`` cycles while ``clk`` runs at its rated period or faster: a
+header 7 cycles after the accepted header finds the request no longer pending,
+and one 11 cycles after it does so even when every synchronizer flop on the
+way resolves late.
 
 ========  ======================================  ========  ====================  ==============================
 Op        Condition                               Kind      Data word out         Effect
@@ -553,12 +563,17 @@ fetch     read-data register valid                accepted  read-data register  
 fetch     read-data register not valid            refused   read-data register    none
 ========  ======================================  ========  ====================  ==============================
 
-The read-data register holds the result of the last completed read. It is not
-valid after a ring reset, while a read is pending, and after a core reset that
-ended a pending request. A write leaves it as it is. A read is therefore
-finished by fetch requests until one is accepted. A refused request has no
-effect and may be sent again. The data word of a read or fetch response is 0
-while the read-data register is not valid.
+A request completes when the core's acknowledge reaches the node. The
+read-data register holds the result of the last completed read. It is not
+valid after a ring reset, after the data word of an accepted read until that
+read completes, and after a core reset that ended a request before it
+completed. A write leaves it as it is. The data word of an accepted read
+carries the register as it was before the read. A read is therefore finished
+by fetch requests until one is accepted. A fetch refused more than 10
+``ring_clk`` cycles after its read was accepted shows that a core reset ended
+the read, which is then sent again. A read has no side effect. A refused
+request has no effect and may be sent again. The data word of a read or fetch
+response is 0 while the read-data register is not valid.
 
 Register map
 ============
@@ -588,10 +603,9 @@ Address     Name            Access  Reset     Content
 ``FREE_b`` exists for b below ``BANKS``. Counters are 16 bits and wrap.
 Writes to read-only registers and to unmapped addresses are accepted and
 ignored, and reads of unmapped addresses return 0. ``CTRL[0]`` = 0 holds
-``s_desc_tready`` low. ``CTRL[1]`` = 0 stops the crossbar from granting, and
-the banks keep their releases. Since a read crosses into the core several
-cycles after it is sent, counters and free counts are best compared once
-traffic has stopped.
+``s_desc_tready`` low, which falls at the first edge after the access edge
+(section 10.1) of a write that clears ``CTRL[0]``. ``CTRL[1]`` = 0 stops the
+crossbar from granting, and the banks keep their releases.
 
 Access timing
 -------------
@@ -615,6 +629,10 @@ Register content                   Edges  Condition
 ``BAD_TYPE`` or ``BAD_KEEP`` set   3      the intake holds no earlier beat
 Completion word in ``CNT_COMP``    2      none
 =================================  =====  ==============================================
+
+Every other register follows its events after a delay that is free, and is
+exact once no port has transferred for 64 cycles while ``CTRL[1]`` and both
+``tready`` inputs are high and the host keeps the rules of section 6.
 
 An error event is in the cycle of a write of 1 to its ``ERR`` bit when the
 edge that sets the flag is the write's access edge, and a counter read is in

@@ -34,7 +34,8 @@ Scan shift                      100 MHz on both clocks
 Banks (``BANKS``)               6, allowed 6 to 10
 Capacity                        256 chunks a bank, 1,536 at 6 banks
 Slots                           256 in flight, across up to 32 collectives
-Intake rate                     2 descriptors a cycle
+Intake rate                     2 descriptors a cycle while two banks can take
+                                an append and the arm queue has room
 Release rate                    2 commands a cycle, sustained
 Completion to release           at most 9 cycles without contention
 Macros                          14 (6 + 6 + 2)
@@ -200,7 +201,8 @@ Clocks
 ``clk`` enters at the middle of the north edge and clocks every register but
 the ring node's. ``ring_clk`` enters on the south edge next to the ring node and
 clocks only the node and its half of the crossing. The two clocks are
-asynchronous.
+asynchronous. ``ring_clk`` may stop and start again while the core runs. The
+core is unaffected, and a pending request completes once ``ring_clk`` runs.
 
 The only data crossing is the register access handshake. The request, write
 flag, address and write data are launched on ``ring_clk`` and held while the
