@@ -65,7 +65,7 @@ set faults {}
 # The outline stays fixed after the freeze, so an RTL change made later for a
 # failing goal shows as a higher starting utilization, and one point of it is
 # allowed (specification, section RTL freeze and outline)
-set utilization_high [expr {$utilization + 0.015}]
+set utilization_high [expr {$utilization + 0.010}]
 if {$start_utilization < $utilization - 0.005 || $start_utilization > $utilization_high} {
     lappend faults [format "%.3f at the start, target %.2f, at most %.3f with the fixed outline" \
         $start_utilization $utilization $utilization_high]
