@@ -146,7 +146,7 @@ $(BUILD)/fp/4_scan.odb: $(BUILD)/fp/4_scan.sha256
 
 # ---------------------------------------------------------------- placement and stitching
 $(BUILD)/place/5_place.sha256: FORCE | $(BUILD)/fp/4_scan.odb
-	$(call stamp,$(BUILD)/fp/4_scan.odb flow/place.tcl flow/bank_guides.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/fp/4_scan.odb flow/place.tcl flow/bank_guides.tcl flow/violations.tcl $(FLOW_COMMON))
 $(BUILD)/place/5_place.odb: $(BUILD)/place/5_place.sha256
 	$(call run_pnr,flow/place.tcl,$(BUILD)/place/5_place.log)
 	grep -E '^(wns|tns|worst slack)' $(BUILD)/place/5_place.log
@@ -159,13 +159,13 @@ $(BUILD)/place/6_stitch.odb: $(BUILD)/place/6_stitch.sha256
 
 # ---------------------------------------------------------------- clock tree, routing and finish
 $(BUILD)/cts/7_cts.sha256: FORCE | $(BUILD)/place/6_stitch.odb
-	$(call stamp,$(BUILD)/place/6_stitch.odb flow/cts.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/place/6_stitch.odb flow/cts.tcl flow/violations.tcl $(FLOW_COMMON))
 $(BUILD)/cts/7_cts.odb: $(BUILD)/cts/7_cts.sha256
 	$(call run_pnr,flow/cts.tcl,$(BUILD)/cts/7_cts.log)
 	grep -E '^(wns|tns)|^cts:' $(BUILD)/cts/7_cts.log
 
 $(BUILD)/route/8_route.sha256: FORCE | $(BUILD)/cts/7_cts.odb
-	$(call stamp,$(BUILD)/cts/7_cts.odb flow/route.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/cts/7_cts.odb flow/route.tcl flow/violations.tcl $(FLOW_COMMON))
 $(BUILD)/route/8_route.odb: $(BUILD)/route/8_route.sha256
 	$(call run_pnr,flow/route.tcl,$(BUILD)/route/8_route.log)
 	grep -E '^(wns|tns)|^route:' $(BUILD)/route/8_route.log
@@ -175,7 +175,7 @@ $(BUILD)/route/8_route.odb: $(BUILD)/route/8_route.sha256
 FINAL_INPUT := $(BUILD)/route/9_eco.odb
 
 $(BUILD)/final/inputs.sha256: FORCE | $(FINAL_INPUT)
-	$(call stamp,$(FINAL_INPUT) flow/final.tcl $(FLOW_COMMON),$(FINAL_INPUT))
+	$(call stamp,$(FINAL_INPUT) flow/final.tcl flow/violations.tcl $(FLOW_COMMON),$(FINAL_INPUT))
 $(BUILD)/final/$(DESIGN_TOP).def: $(BUILD)/final/inputs.sha256
 	FINAL_FROM=$(FINAL_INPUT) $(call run_pnr,flow/final.tcl,$(BUILD)/final/final.log)
 	grep -E '^(wns|tns)|^hold cells:' $(BUILD)/final/final.log
@@ -249,7 +249,7 @@ $(BUILD)/final/picture.png: $(BUILD)/final/$(DESIGN_TOP).def flow/picture.py
 
 # Last repair on the routed design at the sign-off corners
 $(BUILD)/route/9_eco.sha256: FORCE | $(BUILD)/route/8_route.odb
-	$(call stamp,$(BUILD)/route/8_route.odb flow/eco.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/route/8_route.odb flow/eco.tcl flow/violations.tcl $(FLOW_COMMON))
 $(BUILD)/route/9_eco.odb: $(BUILD)/route/9_eco.sha256
 	$(call run_pnr,flow/eco.tcl,$(BUILD)/route/9_eco.log)
 	grep -E '^eco:|^(wns|tns)' $(BUILD)/route/9_eco.log
@@ -292,17 +292,29 @@ flow-cases: $(BUILD)/fp/4_scan.odb
 	$(call flow_case,open_supply,place,FLOW_CASE=tests/cases/flow_open_supply.tcl,supplies: )
 	$(call flow_case,strap_offset,pdn,FLOW_CASE=tests/cases/flow_strap_offset.tcl,pdn: .*PDN-0252)
 
-# Without further passes the derivative's first detailed route leaves
-# violations, and the routing stage must stop on them
-route-cases: $(BUILD)/cts/7_cts.odb
-	@rm -rf $(BUILD)/cases/route_no_further_pass && mkdir -p $(BUILD)/cases/route_no_further_pass/cts
-	@cp $(BUILD)/cts/7_cts.odb $(BUILD)/cases/route_no_further_pass/cts/
-	@if FLOW_BUILD=$(BUILD)/cases/route_no_further_pass FLOW_CASE=tests/cases/route_no_further_pass.tcl \
-	    $(PNR_RUN) flow/route.tcl > $(BUILD)/cases/route_no_further_pass.log 2>&1; then \
-	    echo "route_no_further_pass: the routing stage passed a route with violations"; exit 1; \
+# Each case gives a stage of the routed flow a bad input in a folder of its
+# own: the stage must stop with the expected message and save no database
+define stage_case
+	@rm -rf $(BUILD)/cases/$(1) && mkdir -p $(BUILD)/cases/$(1)/$(dir $(3))
+	@cp $(BUILD)/$(3) $(BUILD)/cases/$(1)/$(3)
+	@if FLOW_BUILD=$(BUILD)/cases/$(1) FLOW_CASE=tests/cases/$(1).tcl FINAL_FROM=$(BUILD)/cases/$(1)/$(3) \
+	    $(PNR_RUN) flow/$(2).tcl > $(BUILD)/cases/$(1).log 2>&1; then \
+	    echo "$(1): the $(2) stage passed a bad input"; exit 1; \
 	fi
-	@grep -m1 -E 'route: [0-9]+ violations left after 0 further passes' $(BUILD)/cases/route_no_further_pass.log \
-	    || { echo "route_no_further_pass: stopped for another reason"; tail -5 $(BUILD)/cases/route_no_further_pass.log; exit 1; }
+	@grep -m1 -E '$(4)' $(BUILD)/cases/$(1).log || { echo "$(1): stopped for another reason"; tail -5 $(BUILD)/cases/$(1).log; exit 1; }
+	@test ! -e $(BUILD)/cases/$(1)/$(5) || { echo "$(1): the $(2) stage saved $(5)"; exit 1; }
+endef
+
+# Without further passes the derivative's first detailed route leaves
+# violations, and the routing stage must stop on them; so must the ECO stage
+# when its reroute leaves any. The other cases stop the stages on overflow
+# after a global route, on an antenna count and on slew and load violators.
+route-cases: $(BUILD)/cts/7_cts.odb $(BUILD)/route/9_eco.odb
+	$(call stage_case,route_no_further_pass,route,cts/7_cts.odb,route: [0-9]+ violations left after 0 further passes,route/8_route.odb)
+	$(call stage_case,route_antenna_count,route,cts/7_cts.odb,route: 2 nets break antenna rules,route/8_route.odb)
+	$(call stage_case,eco_left_violation,eco,route/8_route.odb,eco: [0-9]+ violations left after 0 further passes,route/9_eco.odb)
+	$(call stage_case,eco_overflow,eco,route/8_route.odb,eco: the global route leaves overflow,route/9_eco.odb)
+	$(call stage_case,final_weak_driver,final,route/9_eco.odb,final: slew.* violators left,final/$(DESIGN_TOP).def)
 
 # Both speed grades judge the placed design early, each in a folder of its own
 $(BUILD)/signoff_early/pass: $(BUILD)/place/6_stitch.odb

@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/common.tcl
+source flow/violations.tcl
 load_stage $build/place/6_stitch.odb 1
 check_macros
 check_supplies
@@ -187,7 +188,7 @@ report_clock_skew -digits 1 > $build/cts/reports/skew.rpt
 report_clock_latency -digits 1 > $build/cts/reports/latency.rpt
 report_checks -path_delay max -corner $setup_corner -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded -digits 1 > $build/cts/reports/setup_paths.rpt
 report_checks -path_delay min -corner $hold_corner -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded -digits 1 > $build/cts/reports/hold_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/cts/reports/drv.rpt
+check_electrical cts $build/cts/reports/drv.rpt
 report_design_area
 report_cell_usage > $build/cts/reports/cell_usage.rpt
 

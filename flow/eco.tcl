@@ -4,6 +4,7 @@
 
 set ::clock_tree_built 1
 source flow/common.tcl
+source flow/violations.tcl
 load_stage $build/route/8_route.odb 1
 check_macros
 check_supplies
@@ -133,10 +134,11 @@ puts [format "eco: %d cells added, %d resized, %d moved, %d removed, %d nets to 
 write_hold_cells $build/route/hold_cells_eco.txt
 
 # ---------------------------------------------------------------- route the changed nets
-global_route -end_incremental
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $build/route/reports/drc_eco.rpt \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+# With the routing stage's further passes, and a stop on any violation left
+file delete $build/route/reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $build/route/reports/congestion_eco.rpt
+check_congestion eco $build/route/reports/congestion_eco.rpt
+route_until_clean eco $build/route/reports/drc_eco.rpt
 
 # ---------------------------------------------------------------- fill
 filler_placement $fill_cells
@@ -146,6 +148,8 @@ check_supplies
 
 save_stage $build/route/9_eco
 
+# Timed on its extracted wires, which needs the database saved first; a
+# violator left takes the saved database away again
 read_constraints_on [list extract_corners $build/route/9_eco_after.spef]
 report_corners $build/route/reports/corners_eco_after.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/route/reports/drv_eco_after.rpt
+check_electrical eco $build/route/reports/drv_eco_after.rpt [list $build/route/9_eco.odb $build/route/9_eco.def]

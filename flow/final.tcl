@@ -4,6 +4,7 @@
 
 set ::clock_tree_built 1
 source flow/common.tcl
+source flow/violations.tcl
 set stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "$build/route/8_route.odb"}]
 load_stage $stage 1
 check_macros
@@ -34,6 +35,9 @@ report_clock_skew -digits 1 > $build/final/reports/skew.rpt
 report_clock_latency -digits 1 > $build/final/reports/latency.rpt
 report_checks -path_delay max -corner $setup_corner -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded -digits 1 > $build/final/reports/setup_paths.rpt
 report_checks -path_delay min -corner $hold_corner -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded -digits 1 > $build/final/reports/hold_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final/reports/drv.rpt
+# The hand-off files are written before extraction, so a slew, load or
+# fan-out violator left takes them away again
+check_electrical final $build/final/reports/drv.rpt \
+    [list $build/final/$top.def $build/final/$top.odb $build/final/$top.v $build/final/$top.sdc]
 report_design_area
 report_cell_usage > $build/final/reports/cell_usage.rpt

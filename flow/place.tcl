@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/common.tcl
+source flow/violations.tcl
 load_stage $build/fp/4_scan.odb
 check_endpoints */SI
 check_macros
@@ -43,7 +44,7 @@ report_tns
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded -digits 1 > $build/place/reports/setup_paths.rpt
 report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -format end -digits 1 > $build/place/reports/setup_paths_ends.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place/reports/drv.rpt
+check_electrical place $build/place/reports/drv.rpt
 report_design_area
 report_cell_usage > $build/place/reports/cell_usage.rpt
 

@@ -4,6 +4,7 @@
 
 set ::clock_tree_built 1
 source flow/common.tcl
+source flow/violations.tcl
 load_stage $build/cts/7_cts.odb 1
 check_macros
 check_supplies
@@ -24,7 +25,9 @@ repair_timing -setup -setup_margin 0
 
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+file delete $build/route/reports/congestion_repair.rpt
 global_route -end_incremental -congestion_report_file $build/route/reports/congestion_repair.rpt
+check_congestion route $build/route/reports/congestion_repair.rpt
 
 estimate_parasitics -global_routing
 report_corners $build/route/reports/corners_repaired.rpt
@@ -40,70 +43,11 @@ if {$setup_slack < -$route_setup_stop} {
 
 # ---------------------------------------------------------------- antennas
 # The kit has no antenna rules, so nothing is expected here
-check_antennas -report_file $build/route/reports/antenna.rpt
+check_antenna_report route $build/route/reports/antenna.rpt
 
 # ---------------------------------------------------------------- detailed route
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $build/route/reports/drc.rpt \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-
-# The router goes on from its own wires when it is called again, which clears
-# knots over the memories that its rounds leave
-proc route_violations {path} {
-    set file [open $path]
-    set text [read $file]
-    close $file
-    set count [regexp -all -line {^violation type:} $text]
-    if {!$count && [string trim $text] ne ""} {
-        error "route: $path holds no violation that the stage can read"
-    }
-    return $count
-}
-# A pass that leaves as many violations as the one before is stuck on them, so
-# the nets that the report names lose their wires and are routed again from
-# their guides
-proc violation_nets {path} {
-    set file [open $path]
-    set text [read $file]
-    close $file
-    set names {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-        if {[lsearch -exact $names $name] < 0} {
-            lappend names $name
-        }
-    }
-    return $names
-}
-set previous -1
-for {set pass 1} {$pass <= $route_extra_passes} {incr pass} {
-    set violations [route_violations $build/route/reports/drc.rpt]
-    if {!$violations} break
-    puts "route: $violations violations, further pass $pass"
-    if {$violations >= $previous && $previous >= 0} {
-        set ripped 0
-        foreach name [violation_nets $build/route/reports/drc.rpt] {
-            set net [[ord::get_db_block] findNet $name]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr ripped
-            }
-        }
-        if {!$ripped} {
-            error "route: pass $pass is stuck and the report names no signal net to route again"
-        }
-        puts "route: $ripped nets routed again from their guides"
-    }
-    set previous $violations
-    detailed_route -output_drc $build/route/reports/drc.rpt \
-        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-}
-set violations [route_violations $build/route/reports/drc.rpt]
-if {$violations} {
-    error "route: $violations violations left after $route_extra_passes further passes"
-}
-check_antennas -report_file $build/route/reports/antenna_routed.rpt
+route_until_clean route $build/route/reports/drc.rpt
+check_antenna_report route $build/route/reports/antenna_routed.rpt
 
 # ---------------------------------------------------------------- fill
 filler_placement $fill_cells
