@@ -34,6 +34,8 @@ Record                      Stage reached  WNS     TNS  Hold    Overflow  DRC  A
 ``release_1_3.rst``         sign-off       +0.043  0    +0.007  0         0    16,131 um2, 64%
 ``release_1_3.rst`` (b8)    sign-off       +0.067  0    +0.008  0         0    20,680 um2, 63%
 ``release_1_3.rst`` (b8)    sign-off       +0.067  0    +0.008  0         0    20,681 um2, 63%
+``flow_checks.rst``         GDS            +0.036  0    +0.008  --        0    16,131 um2, 64%
+``flow_checks.rst`` (b8)    GDS            +0.054  0    +0.009  --        0    20,681 um2, 63%
 ==========================  =============  ======  ===  ======  ========  ===  ===============
 
 2 Conditions
@@ -43,11 +45,13 @@ Every run uses the functional constraints, the SS libraries at 0.63 V and
 100 C, LVT with SLVT where timing needs it, and 8 threads. The runs up to
 release 1.0 are timed at 1.111 ns (0.9 GHz); ``speed_grade_1ghz.rst`` and
 later ones are laid out and timed at 1.0 ns, the 1.0 GHz grade, but for
-``divot_cxs_b8.rst`` and the row marked (b8), the eight-bank derivative, at
-1.111 ns. That row is the derivative's first release run of release 1.3,
-which ended ``SIGNOFF FAIL`` on two port buffers and an older record, and
-the next row its run with the ECO's port buffers, which ended ``SIGNOFF
-PASS``. The records up to
+``divot_cxs_b8.rst`` and the rows marked (b8), the eight-bank derivative, at
+1.111 ns. The first (b8) row of ``release_1_3.rst`` is the derivative's
+first release run of release 1.3, which ended ``SIGNOFF FAIL`` on two port
+buffers and an older record, and the next row its run with the ECO's port
+buffers, which ended ``SIGNOFF PASS``. The ``flow_checks.rst`` rows give the
+flow's own routed timing of the layouts rebuilt with the mended checks,
+which are those of release 1.3, since that record ran no sign-off. The records up to
 the first placement are at 8 banks, the later ones at 6 but for the
 derivative's, which is at 8. Runs before the
 bank RTL landed used a stand-in for that unit, and their cell counts are not
