@@ -131,9 +131,9 @@ Each clock domain has its own active-low reset, asserted asynchronously and
 released inside the block through a two-flop synchronizer. Every other
 register resets synchronously, so each reset must stay low for at least four
 cycles of its own clock while that clock runs. A core reset must also be low
-across at least two rising edges of ``ring_clk``, since the ring node sees it
-only from the third. The two resets may be asserted and released in any
-order, and each may be used alone:
+across at least two rising edges of ``ring_clk``, in test mode too, since the
+ring node sees it only from the third. The two resets may be asserted and
+released in any order, and each may be used alone:
 
 * A core reset (``rst_n``) alone loses every chunk, count and command in the
   block, so the queue engine and the receive pipeline must restart their
