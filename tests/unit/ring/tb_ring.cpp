@@ -617,6 +617,30 @@ static void test_ring_reset() {
 }
 
 // ---------------------------------------------------------------- main
+// ---------------------------------------------------------------- pending window
+// At the rated clk period or faster, a header 2 to 6 ring_clk cycles after an
+// accepted one finds the request pending and is refused, and one 7 cycles
+// after it is accepted (interface, section 9.2), at several phases of the
+// two clocks.
+static void test_pending_window() {
+  if (clk_half * 2 > 1111) {
+    return;
+  }
+  std::printf("  pending window\n");
+  for (int phase = 0; phase < 7; phase++) {
+    for (int k = 2; k <= 7; k++) {
+      idle(20 + phase);
+      start_access(OP_WRITE, ADDR_ARB);
+      ring_word(1);
+      idle(k - 2);
+      Frame frame = access(OP_WRITE, ADDR_ARB, 1);
+      CHECK((frame.kind == KIND_ACCEPTED) == (k == 7), "header %d ring_clk cycles after an accepted one %s", k,
+            frame.kind == KIND_ACCEPTED ? "accepted" : "refused");
+    }
+  }
+  idle(20);
+}
+
 static void run_suite(uint64_t clk_period, uint64_t ring_period) {
   std::printf("clk %llu ps, ring_clk %llu ps\n", (unsigned long long)clk_period, (unsigned long long)ring_period);
   clk_half = clk_period / 2;
@@ -632,6 +656,7 @@ static void run_suite(uint64_t clk_period, uint64_t ring_period) {
   Frame early_fetch = access(OP_FETCH, 0, 0);
   CHECK(early_fetch.kind == KIND_REFUSED, "fetch accepted before any read");
   test_basic();
+  test_pending_window();
   test_counters();
   test_pass_through();
   test_core_reset();
