@@ -307,13 +307,16 @@ endef
 
 # Without further passes the derivative's first detailed route leaves
 # violations, and the routing stage must stop on them; so must the ECO stage
-# when its reroute leaves any. The other cases stop the stages on overflow
-# after a global route, on an antenna count and on slew and load violators.
+# when its reroute leaves any, or when its router's report is missing or
+# cannot be read. The other cases stop the stages on overflow after a global
+# route, on an antenna count and on slew and load violators.
 route-cases: $(BUILD)/cts/7_cts.odb $(BUILD)/route/9_eco.odb
 	$(call stage_case,route_no_further_pass,route,cts/7_cts.odb,route: [0-9]+ violations left after 0 further passes,route/8_route.odb)
 	$(call stage_case,route_antenna_count,route,cts/7_cts.odb,route: 2 nets break antenna rules,route/8_route.odb)
 	$(call stage_case,eco_left_violation,eco,route/8_route.odb,eco: [0-9]+ violations left after 0 further passes,route/9_eco.odb)
 	$(call stage_case,eco_overflow,eco,route/8_route.odb,eco: the global route leaves overflow,route/9_eco.odb)
+	$(call stage_case,eco_missing_report,eco,route/8_route.odb,eco: no report .*drc_eco.rpt,route/9_eco.odb)
+	$(call stage_case,eco_unreadable_report,eco,route/8_route.odb,eco: .*drc_eco.rpt holds no violation that the stage can read,route/9_eco.odb)
 	$(call stage_case,final_weak_driver,final,route/9_eco.odb,final: slew.* violators left,final/$(DESIGN_TOP).def)
 
 # Both speed grades judge the placed design early, each in a folder of its own
