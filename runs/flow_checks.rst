@@ -83,8 +83,8 @@ Failing cases
 
 ``make route-cases DERIVATIVE=divot_cxs_b8`` gives each stage a bad input in
 a folder of its own and requires the expected message and no saved
-database. The run with the flow of commit 828bfa6 (about 2 minutes, on the build of
-section 5) gave:
+database. The run with the flow of commit 828bfa6 and the two report cases added
+after it (5 minutes, on the build of section 5) gave:
 
 .. code-block:: text
 
@@ -92,6 +92,8 @@ section 5) gave:
    Error: route.tcl, 46 route: 2 nets break antenna rules, see .../route_antenna_count/route/reports/antenna.rpt
    Error: eco.tcl, 141 eco: 62 violations left after 0 further passes
    Error: eco.tcl, 140 eco: the global route leaves overflow, see .../eco_overflow/route/reports/congestion_eco.rpt
+   Error: eco.tcl, 141 eco: no report .../eco_missing_report/route/reports/drc_eco.rpt
+   Error: eco.tcl, 141 eco: .../eco_unreadable_report/route/reports/drc_eco.rpt holds no violation that the stage can read
    Error: final.tcl, 41 final: slew, load or fan-out violators left, see .../final_weak_driver/final/reports/drv.rpt: max slew | ... | _157256_/B1  320.00  363.43  -43.43 (VIOLATED)
 
 * ``route_no_further_pass``: the derivative's first detailed route leaves
@@ -111,14 +113,17 @@ section 5) gave:
   report, so it is stricter here than the global router. The same case at
   six banks (112,700 nets) left 15 edges and stopped in the same way (run
   once by hand, outside ``make route-cases``).
+* ``eco_missing_report`` and ``eco_unreadable_report``: the router's command
+  is wrapped so that its report is removed, or gets a line of another form,
+  after each call; the ECO stage stops on the report instead of reading it
+  as clean.
 * ``final_weak_driver``: the one-strength inverter with the most pins
   (``rebuffer7116``, 21 pins) becomes the third-strength inverter of the
   same outline; its loads see 363 ps of slew against 320 ps. A buffer of
   another size was tried first and left its wires short of the new pins,
   which the extractor refuses.
 
-Not run: a report that is missing or unreadable, a stuck pass whose report
-names no signal net, the ECO stage's removal of its saved database on a
+Not run: a stuck pass whose report names no signal net, the ECO stage's removal of its saved database on a
 violator, the placement and clock-tree stages' violator stop and the routing
 stage's congestion stop. These branches use the same procedures as the cases
 above, but no case drives them. ``make route-cases`` stays outside CI, as it
