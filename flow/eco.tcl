@@ -135,9 +135,7 @@ write_hold_cells $build/route/hold_cells_eco.txt
 
 # ---------------------------------------------------------------- route the changed nets
 # With the routing stage's further passes, and a stop on any violation left
-file delete $build/route/reports/congestion_eco.rpt
-global_route -end_incremental -congestion_report_file $build/route/reports/congestion_eco.rpt
-check_congestion eco $build/route/reports/congestion_eco.rpt
+end_incremental_route eco $build/route/reports/congestion_eco.rpt
 route_until_clean eco $build/route/reports/drc_eco.rpt
 
 # ---------------------------------------------------------------- fill

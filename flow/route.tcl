@@ -25,9 +25,7 @@ repair_timing -setup -setup_margin 0
 
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-file delete $build/route/reports/congestion_repair.rpt
-global_route -end_incremental -congestion_report_file $build/route/reports/congestion_repair.rpt
-check_congestion route $build/route/reports/congestion_repair.rpt
+end_incremental_route route $build/route/reports/congestion_repair.rpt
 
 estimate_parasitics -global_routing
 report_corners $build/route/reports/corners_repaired.rpt

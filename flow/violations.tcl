@@ -29,12 +29,9 @@ proc route_violations {stage path} {
 }
 
 # Signal nets that a report of the detailed router names
-proc violation_nets {path} {
-    set file [open $path]
-    set text [read $file]
-    close $file
+proc violation_nets {stage path} {
     set names {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} [report_text $stage $path]] {
         if {[lsearch -exact $names $name] < 0} {
             lappend names $name
         }
@@ -65,7 +62,7 @@ proc route_until_clean {stage report} {
         puts "$stage: $violations violations, further pass $pass"
         if {$violations >= $previous && $previous >= 0} {
             set ripped 0
-            foreach name [violation_nets $report] {
+            foreach name [violation_nets $stage $report] {
                 set net [[ord::get_db_block] findNet $name]
                 if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
                 set wire [$net getWire]
@@ -90,8 +87,12 @@ proc route_until_clean {stage report} {
 }
 
 # ---------------------------------------------------------------- global route
-# The global router writes its congestion report only where overflow is left
-proc check_congestion {stage report} {
+# The end of an incremental global route. The global router writes its
+# congestion report only where overflow is left, so the report is removed
+# first and any report it writes stops the stage.
+proc end_incremental_route {stage report} {
+    file delete $report
+    global_route -end_incremental -congestion_report_file $report
     if {[file exists $report] && [file size $report] > 0} {
         error "$stage: the global route leaves overflow, see $report"
     }
