@@ -137,7 +137,12 @@ before the change), from synthesis to ``make final`` for both levels, in a
 clean build folder on this machine. Then the working tree with the mended
 scripts rebuilt both levels from placement (``flow/place.tcl`` changed) to
 ``make final``, and, after the final stage's list of removed files grew,
-the final stage once more. The result of commit 828bfa6:
+the final stage once more. Commit fe47141 then put the readers' repeated
+lines into procedures (``violation_nets`` reads through ``report_text``, and
+``end_incremental_route`` holds the incremental global route with its
+overflow stop), and both levels were rebuilt from placement again, with the
+same result, and ``make route-cases`` stopped all seven cases as in section 4.
+The result of commits 828bfa6 and fe47141:
 
 =======================  ====================  ====================
 File                     ``divot_cxs``         ``divot_cxs_b8``
